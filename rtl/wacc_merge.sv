@@ -57,13 +57,27 @@ module wacc_merge
 
   assign busy = (|pending) | tile_valid;
 
+`ifndef SYNTHESIS
+  // The check starts after eight cycles of reset in a row, since random power-up state in the
+  // synchronizers can pulse reset briefly before rst_n reaches them.
+  logic [3:0] reset_cycles = '0;
+
   always_ff @(posedge clk) begin
     if (!reset) begin
+      reset_cycles <= reset_cycles[3] ? reset_cycles : '0;
+    end else if (!reset_cycles[3]) begin
+      reset_cycles <= reset_cycles + 4'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_cycles[3] && !reset) begin
       for (int k = 0; k < SLICES; k++) begin
         assert (!(result_valid[k] && pending[k]))
           else $error("wacc_merge: slice %0d result arrived while its previous tile was still pending", k);
       end
     end
   end
+`endif
 
 endmodule

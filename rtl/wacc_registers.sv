@@ -175,11 +175,24 @@ module wacc_registers
     end
   end
 
+`ifndef SYNTHESIS
+  // checked from the first eight-cycle core reset, as in the merge
+  logic [3:0] reset_cycles = '0;
+
   always_ff @(posedge clk) begin
     if (!reset_core) begin
+      reset_cycles <= reset_cycles[3] ? reset_cycles : '0;
+    end else if (!reset_cycles[3]) begin
+      reset_cycles <= reset_cycles + 4'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_cycles[3] && !reset_core) begin
       assert (!((ctrl_write || group_write) && !idle))
         else $error("wacc_registers: configuration write taken while the block is busy");
     end
   end
+`endif
 
 endmodule
