@@ -612,12 +612,15 @@ that shifting random state through the address registers never writes a macro.
 Floorplan
 ---------
 
-The outlines are fixed at RTL freeze from 50% partition utilization on the base
-netlist. The RTL freeze is not declared, so the outlines below are still the
-plan's. Utilization here counts macros and cells together, as OpenROAD reports
-it. At the first synthesis the slice's cells take about 3,080 um², some 28% more
-than estimated, and fill the planned slice outline to 53%. The outline is set
-from the netlist of the RTL freeze.
+Both outlines were fixed at the RTL freeze from 50% partition utilization on
+the base netlist. Utilization counts macros and cells together, as OpenROAD
+reports it at the floorplan, before scan flops, buffers and the clock tree are
+added. The base netlist of the freeze puts 11,504 um² of instances in a slice,
+of which the twelve macros take 8,427 um². The slice core is therefore about
+11,504 / 0.50 = 23,008 um². Its width is kept near the plan's 135 um because
+three column pairs fill it, and the height is rounded to whole macro row
+pitches (2.16 um). The block is four slice dies and three channels wide, with
+the strips of the plan above and below, and comes to an aspect ratio of 2.49.
 
 .. list-table::
    :header-rows: 1
@@ -626,47 +629,53 @@ from the netlist of the RTL freeze.
      - Size
      - Derivation
    * - slice macros
-     - 12 x 16.72 x 42.0 um = 8,430 um²
+     - 12 x 16.72 x 42.0 um = 8,427 um²
      - ``fakeram_256x64``
    * - slice cells
-     - about 2,400 um² (estimate), 3,080 um² (first synthesis)
-     - 22,000 placed cells at about 0.11 um² each, 21,703 synthesized cells
-       at about 0.14 um² each
-   * - slice outline
-     - about 135 x 160 um (21,600 um²)
-     - (8,430 + 2,400) / 0.50, which the first synthesis fills to 53%
+     - 3,077 um²
+     - 21,703 synthesized cells of the base netlist
+   * - slice core
+     - 138.24 x 166.32 um (22,992 um²)
+     - 11,504 / 0.50, width 2,560 sites, height 77 macro row pitches,
+       50.0% utilization at the floorplan
+   * - slice die
+     - 140.40 x 168.48 um
+     - core plus a 1.08 um margin on each side
    * - channels
      - 12 um
      - the specification's maximum
-   * - block width
-     - about 590 um
-     - 4 x 135 + 3 x 12 = 576, plus about 7 um at each end
+   * - block core width
+     - 603.18 um
+     - 4 x 140.40 + 3 x 12 = 597.6, plus about 2.8 um at each end
    * - south strip
-     - about 18 um
+     - 18 um
      - skid and P1 columns under each slice, port buffers
    * - north strip
-     - about 55 um
+     - 54.9 um
      - 33.6 um buffer macros, about 10 um of merge below them and 11 um of
        output queue above
-   * - block height
-     - about 235 um
-     - 18 + 160 + 55, plus 1 um clearance on each side of the slices
+   * - block core height
+     - 241.38 um
+     - 18 + 168.48 + 54.9, a whole number of rows
+   * - block die
+     - 605.34 x 243.54 um (147,425 um²)
+     - core plus a 1.08 um margin on each side, aspect ratio 2.49
    * - buffer macros
      - 8 x 8.36 x 33.6 um
      - ``fakeregfile_128x64``
 
-The block is about 590 x 235 um, an aspect ratio of 2.5. Products enter on the
+The block die is 605.34 x 243.54 um. Products enter on the
 south edge, tiles leave on the north edge, APB is on the west edge, and clock,
 reset and test are on the east edge. The four slices stand in a row, all R0.
 
 Each slice holds six column pairs, three across and two rows deep in its south
 part. The bank 0 macro of column c (MY) and its bank 1 macro (R0) face each
-other with their pin edges across a lane of about 10 um that holds that
-column's capture registers, adders and sum registers. Three pairs of 16.72 +
-10 + 16.72 um take about 131 of the 135 um. The two macro rows take 84 um of
-the height, the south edge about 12 um for the input registers and the issue
-pins, and the north band the remaining 60 um for the transforms, the row store
-and the result register. Issue pins are on the slice's south edge and result
+other with their pin edges across a lane of about 12 um that holds that
+column's capture registers, adders and sum registers. A pair and its lane take
+45.4 um, and 1.08 um separates the backs of neighbouring pairs. The two macro
+rows take 87 um of the height, the south edge 12 um for the input registers and
+the issue pins, and the north band the remaining 67 um for the transforms, the
+row store and the result register. Issue pins are on the slice's south edge and result
 pins on its north edge.
 
 The south strip holds one column under each slice with that slice's 288 product

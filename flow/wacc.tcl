@@ -3,11 +3,16 @@ set synth_period 1000
 set synth_keep_modules {wacc_sync* wacc_issue* wacc_product_skid* wacc_merge* wacc_tile_buffer* wacc_output_queue* wacc_registers* wacc_apb_bridge* wacc_idle_control* wacc_reset*}
 set synth_blackboxes {wacc_slice}
 set flow_free_ports {scan_en test_mode}
-set level_views {build/wacc_slice/views/wacc_slice.lef build/wacc_slice/views/wacc_slice_CORNER.lib}
+# the routed slice's views, or the early ones for trials before the slice is routed
+set slice_view_dir build/wacc_slice/views
+if {[info exists ::env(SLICE_VIEW_DIR)]} {
+  set slice_view_dir $::env(SLICE_VIEW_DIR)
+}
+set level_views [list $slice_view_dir/wacc_slice.lef $slice_view_dir/wacc_slice_CORNER.lib]
 
 # floorplan
-set core_width 590.0
-set core_height 235.0
+set core_width 603.18
+set core_height 241.38
 set core_margin 1.08
 set macro_halo 1.0
 set south_strip 18.0

@@ -2,12 +2,12 @@
 set synth_period 1000
 set synth_keep_modules {wacc_slice_lane* wacc_slice_transform*}
 set synth_blackboxes {}
-set flow_free_ports {}
+set flow_free_ports {scan_en test_mode}
 set level_views {}
 
 # floorplan
-set core_width 135.0
-set core_height 160.0
+set core_width 138.24
+set core_height 166.32
 set core_margin 1.08
 set macro_halo 1.0
 set south_band 12.0
