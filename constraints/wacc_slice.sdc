@@ -13,6 +13,11 @@ set_clock_uncertainty -hold 8 [get_clocks clk]
 if {$mode eq "shift"} {
   set_case_analysis 1 [get_ports scan_en]
   set_case_analysis 1 [get_ports test_mode]
+} else {
+  # Functional operation ties both test controls low, as at the top, so no functional path starts
+  # at them.
+  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports test_mode]
 }
 
 # drivers and loads

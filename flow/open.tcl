@@ -41,10 +41,13 @@ proc read_constraints {} {
   set_wire_rc -clock -layer $clock_layer
 
   # The constraints hold these ports by case analysis. The flow frees them, so that repair buffers
-  # their trees and mends hold on the shift paths, and gives them no setup target.
+  # their trees and mends hold on the shift paths, and gives them no setup target. Timing views
+  # keep the setup arcs, which the top needs in shift mode.
   if {[llength $flow_free_ports]} {
     unset_case_analysis [get_ports $flow_free_ports]
-    set_false_path -setup -from [get_ports $flow_free_ports]
+    if {![info exists ::env(VIEWS)]} {
+      set_false_path -setup -from [get_ports $flow_free_ports]
+    }
   }
 }
 
