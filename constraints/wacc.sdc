@@ -103,8 +103,10 @@ set_output_delay {*}$pclk_outside -min 0 $apb_test_outputs
 
 # resets
 # The resets are asynchronous, so their paths start at the pin and the maximum delays below bound them.
-set_input_delay {*}$clk_outside 0 [get_ports rst_n]
-set_input_delay {*}$pclk_outside 0 [get_ports presetn]
+# Their input delays name the bare clock, since a reference pin would add the tree's latency at launch
+# that -ignore_clock_latency leaves out at capture.
+set_input_delay -clock clk 0 [get_ports rst_n]
+set_input_delay -clock pclk 0 [get_ports presetn]
 # rst_n is asynchronous to both clocks and enters each domain through a two-flop synchronizer
 set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
 # the rst_n synchronizers need no hold check against the asynchronous source
