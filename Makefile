@@ -22,8 +22,15 @@ COMMON_wacc := flow/platform.tcl flow/open.tcl flow/wacc.tcl constraints/wacc.sd
 CTS_SCRIPT_wacc_slice := flow/cts.tcl
 CTS_SCRIPT_wacc := flow/wacc_cts.tcl
 
+# The top reads the routed slice's views. Early views, from the placed slice or its tree, serve
+# CI and trials of the top before the slice is routed (SLICE_VIEW_DIR=build/wacc_slice/views_early).
 VIEW_SOURCE ?= 3_3_place_dp
-SLICE_VIEWS := build/wacc_slice/views/wacc_slice.lef $(foreach corner,slow typical fast,build/wacc_slice/views/wacc_slice_$(corner).lib)
+view_files = $(1)/wacc_slice.lef $(foreach corner,slow typical fast,$(1)/wacc_slice_$(corner).lib)
+EARLY_VIEWS := $(call view_files,build/wacc_slice/views_early)
+FINAL_VIEWS := $(call view_files,build/wacc_slice/views)
+SLICE_VIEW_DIR ?= build/wacc_slice/views
+SLICE_VIEWS := $(call view_files,$(SLICE_VIEW_DIR))
+export SLICE_VIEW_DIR
 
 .PHONY: all synth floorplan place cts views ci-place clean FORCE
 all: place
@@ -32,7 +39,7 @@ synth: build/wacc_slice/1_synth.v build/wacc/1_synth.v
 floorplan: build/wacc_slice/2_2_scan.odb build/wacc/2_2_scan.odb
 place: build/wacc_slice/3_3_place_dp.odb build/wacc/3_3_place_dp.odb
 cts: build/wacc_slice/4_cts.odb
-views: $(SLICE_VIEWS)
+views: $(EARLY_VIEWS)
 
 # kit Liberty is unzipped once a level
 build/%/lib/unzipped: $(KIT_LIBS)
@@ -70,10 +77,10 @@ endef
 $(eval $(call level,wacc_slice,))
 $(eval $(call level,wacc,$(SLICE_VIEWS)))
 
-# slice views for the top: abstract and one timing model a corner, each written in a session of its own
-$(eval $(call stage,wacc_slice,views,views/wacc_slice_slow.lib,build/wacc_slice/$(VIEW_SOURCE).odb flow/views.tcl $(COMMON_wacc_slice),\
+# early slice views: abstract and one timing model a corner, each written in a session of its own
+$(eval $(call stage,wacc_slice,views,views_early/wacc_slice_slow.lib,build/wacc_slice/$(VIEW_SOURCE).odb flow/views.tcl $(COMMON_wacc_slice),\
   for corner in fast typical slow; do VIEW_SOURCE=$(VIEW_SOURCE) CORNER=$$$$corner $(OPENROAD) flow/views.tcl || exit 1; done))
-$(filter-out %_slow.lib,$(SLICE_VIEWS)): build/wacc_slice/views/wacc_slice_slow.lib
+$(filter-out %_slow.lib,$(EARLY_VIEWS)): build/wacc_slice/views_early/wacc_slice_slow.lib
 
 # the slice through global placement, held to its constraints, macros and grid
 ci-place: build/wacc_slice/3_1_place_gp.odb flow/check_place.tcl
@@ -124,3 +131,4 @@ gds: gds-wacc_slice gds-wacc
 $(eval $(call stage,wacc_slice,views_final,views_final.txt,build/wacc_slice/final.odb build/wacc_slice/final.spef flow/views_final.tcl $(COMMON_wacc_slice),\
   rm -f build/wacc_slice/views_final.txt; for corner in fast typical slow; do CORNER=$$$$corner $(OPENROAD) flow/views_final.tcl || exit 1; done))
 views-final: build/wacc_slice/views_final.txt
+$(FINAL_VIEWS): build/wacc_slice/views_final.txt ;

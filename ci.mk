@@ -7,10 +7,11 @@ CI_DIR := build/ci
 ci: ci-place ci-function ci-early ci-checks
 	@echo "ci: function, placement, early sign-off and own checks passed"
 
-# bench and mutants on RTL, at the top, where the slices are tested in place; the top's
-# configuration reads the slice's views, so they are written from its placed database first
-ci-function: $(SLICE_VIEWS)
-	signoff run signoff/wacc.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(CI_DIR)/wacc-function
+# bench, coverage and mutants on RTL, at the top, where the slices are tested in place; the top's
+# configuration reads the slice's views, so early ones are written from its placed database first
+ci-function: $(EARLY_VIEWS)
+	signoff run signoff/wacc.toml --only lock,design,bench,coverage,mutants -D slice_views=build/wacc_slice/views_early \
+	  -j $(SIGNOFF_JOBS) --out $(CI_DIR)/wacc-function
 	signoff run signoff/wacc_slice.toml --only lock,design -j $(SIGNOFF_JOBS) --out $(CI_DIR)/wacc_slice-function
 
 # constraints and taps of the placed slice, and of the top's synthesized netlist

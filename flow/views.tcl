@@ -10,9 +10,9 @@ if {[string match {[4-9]_*} $::env(VIEW_SOURCE)] || $::env(VIEW_SOURCE) eq "fina
 }
 
 # abstract for the top, and a timing model of this corner
-file mkdir $build/views
+file mkdir $build/views_early
 set corner $::env(CORNER)
-write_timing_model -library_name ${level}_$corner $build/views/${level}_$corner.lib
+write_timing_model -library_name ${level}_$corner $build/views_early/${level}_$corner.lib
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $build/views/$level.lef
+  write_abstract_lef -bloat_occupied_layers $build/views_early/$level.lef
 }

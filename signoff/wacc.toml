@@ -2,6 +2,9 @@ include = "signoff/wacc.limits.toml"
 design = "designs/wacc.json"
 patience = 4
 
+[vars]
+slice_views = "build/wacc_slice/views"
+
 [files]
 synth = "build/wacc/1_synth.v"
 odb = "build/wacc/final.odb"
@@ -27,9 +30,9 @@ model = ["models/fakeregfile_128x64.v"]
 
 [[macro]]
 name = "wacc_slice"
-lef = "build/wacc_slice/views/wacc_slice.lef"
+lef = "$slice_views/wacc_slice.lef"
 gds = "build/wacc_slice/final.gds"
-lib = { slow = "build/wacc_slice/views/wacc_slice_slow.lib", typical = "build/wacc_slice/views/wacc_slice_typical.lib", fast = "build/wacc_slice/views/wacc_slice_fast.lib" }
+lib = { slow = "$slice_views/wacc_slice_slow.lib", typical = "$slice_views/wacc_slice_typical.lib", fast = "$slice_views/wacc_slice_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
