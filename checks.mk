@@ -14,6 +14,16 @@ FULL_ACTIVITY ?=
 IDLE_ACTIVITY ?=
 POWER_SCOPE ?= wacc_tb/dut
 
+# Flat timing reads the final netlists and parasitics of both levels. FLAT_TOP_SPEF=none times the
+# top without parasitics, for trials before it is routed, and its lines then say estimate.
+FLAT_CORNERS := SS FF
+FLAT_MODES := func shift
+FLAT_TOP_NETLIST ?= build/wacc/final.v
+FLAT_TOP_SPEF ?= build/wacc/final.spef
+FLAT_SLICE_NETLIST ?= build/wacc_slice/final.v
+FLAT_SLICE_SPEF ?= build/wacc_slice/final.spef
+FLAT_SDC ?= constraints/wacc.sdc
+
 # A bad input must make its check exit non-zero and print a line matching each pattern.
 # expect_fail(name, command, patterns)
 define expect_fail
@@ -32,9 +42,10 @@ endef
 .PHONY: check-slvt-wacc_slice check-slvt check-slvt-cases
 .PHONY: check-compare-views check-compare-views-cases
 .PHONY: check-idle-ratio check-idle-ratio-cases
+.PHONY: check-flat-timing check-flat-timing-cases
 
 checks: check-floorplan-wacc_slice check-floorplan-wacc check-four-state check-four-state-netlist \
-	check-scan-shift check-slvt check-compare-views check-idle-ratio
+	check-scan-shift check-slvt check-compare-views check-idle-ratio check-flat-timing
 check-cases: check-floorplan-cases check-four-state-cases check-scan-shift-cases check-slvt-cases \
 	check-compare-views-cases check-idle-ratio-cases
 
@@ -123,3 +134,18 @@ check-idle-ratio-cases:
 	  POWER_SDC=$(IDLE_CASE)/power_case.sdc POWER_SPEF=$(IDLE_CASE)/power_case.spef POWER_SCOPE=bench/dut \
 	  FULL_ACTIVITY=$(IDLE_CASE)/activity.vcd IDLE_ACTIVITY=$(IDLE_CASE)/activity.vcd $(CHECK_STA) scripts/idle_ratio.tcl,\
 	  "ratio 100.0%.*FAIL")
+
+# flat timing of the block at each corner and mode, every run printed before the verdict
+check-flat-timing:
+	@mkdir -p $(CHECK_DIR)
+	@failed=0; \
+	for corner in $(FLAT_CORNERS); do \
+	  for mode in $(FLAT_MODES); do \
+	    log=$(CHECK_DIR)/flat_timing_$${corner}_$$mode.log; \
+	    CORNER=$$corner MODE=$$mode TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(FLAT_TOP_SPEF) \
+	      SLICE_NETLIST=$(FLAT_SLICE_NETLIST) SLICE_SPEF=$(FLAT_SLICE_SPEF) FLAT_SDC=$(FLAT_SDC) \
+	      $(CHECK_STA) scripts/flat_timing.tcl > $$log 2>&1 || failed=1; \
+	    grep "^flat_timing" $$log || { echo "flat_timing $$corner $$mode: FAIL (no verdict in $$log)"; failed=1; }; \
+	  done; \
+	done; \
+	exit $$failed
