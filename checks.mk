@@ -47,7 +47,7 @@ endef
 checks: check-floorplan-wacc_slice check-floorplan-wacc check-four-state check-four-state-netlist \
 	check-scan-shift check-slvt check-compare-views check-idle-ratio check-flat-timing
 check-cases: check-floorplan-cases check-four-state-cases check-scan-shift-cases check-slvt-cases \
-	check-compare-views-cases check-idle-ratio-cases
+	check-compare-views-cases check-idle-ratio-cases check-flat-timing-cases
 
 # databases written out as netlists, without physical-only cells
 $(CHECK_DIR)/netlists/%.v: build/%/$(CHECK_FINAL)
@@ -149,3 +149,19 @@ check-flat-timing:
 	  done; \
 	done; \
 	exit $$failed
+
+# The case needs no routed level: the top's synthesized netlist, the placed slice, and the slice's
+# parasitics estimated from placement, which are also handed over as the top's.
+$(CHECK_DIR)/flat_case/wacc_slice.v: build/wacc_slice/$(CHECK_PLACED) scripts/write_netlist.tcl
+	@mkdir -p $(@D)
+	DB=$< NETLIST=$@ $(CHECK_OPENROAD) scripts/write_netlist.tcl > $(@D)/wacc_slice.log 2>&1
+
+$(CHECK_DIR)/flat_timing_wrong_spef.spef: $(CHECK_CASES)/flat_timing_wrong_spef.tcl build/wacc_slice/$(CHECK_PLACED)
+	@mkdir -p $(CHECK_DIR)
+	SOURCE=build/wacc_slice/$(CHECK_PLACED) BROKEN=$@ $(CHECK_OPENROAD) $< > $(CHECK_DIR)/flat_timing_wrong_spef.make.log 2>&1
+
+check-flat-timing-cases: build/wacc/1_synth.v $(CHECK_DIR)/flat_case/wacc_slice.v $(CHECK_DIR)/flat_timing_wrong_spef.spef
+	$(call expect_fail,flat_timing_wrong_spef,CORNER=SS MODE=func TOP_NETLIST=build/wacc/1_synth.v \
+	  SLICE_NETLIST=$(CHECK_DIR)/flat_case/wacc_slice.v SLICE_SPEF=$(CHECK_DIR)/flat_timing_wrong_spef.spef \
+	  TOP_SPEF=$(CHECK_DIR)/flat_timing_wrong_spef.spef $(CHECK_STA) scripts/flat_timing.tcl,\
+	  "^flat_timing: FAIL .top: over [0-9]+ loaded nets without parasitics" "^flat_timing SS func: FAIL")
