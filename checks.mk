@@ -59,11 +59,16 @@ $(CHECK_DIR)/%.odb: $(CHECK_CASES)/%.tcl build/wacc_slice/$(CHECK_PLACED) script
 	@mkdir -p $(CHECK_DIR)
 	SOURCE=build/wacc_slice/$(CHECK_PLACED) BROKEN=$@ $(CHECK_OPENROAD) $< > $(CHECK_DIR)/$*.make.log 2>&1
 
-# floorplan and scan targets on a placed database
-check-floorplan-wacc_slice check-floorplan-wacc: check-floorplan-%: build/%/$(CHECK_PLACED)
-	LEVEL=$* DB=build/$*/$(CHECK_PLACED) $(CHECK_OPENROAD) scripts/check_floorplan.tcl
+# bad database made from the top's placed one
+$(CHECK_DIR)/floorplan_channel.odb: $(CHECK_CASES)/floorplan_channel.tcl build/wacc/$(CHECK_PLACED)
+	@mkdir -p $(CHECK_DIR)
+	SOURCE=build/wacc/$(CHECK_PLACED) BROKEN=$@ $(CHECK_OPENROAD) $< > $(CHECK_DIR)/floorplan_channel.make.log 2>&1
 
-check-floorplan-cases: $(CHECK_DIR)/floorplan_broken.odb $(CHECK_DIR)/floorplan_outline.odb
+# floorplan and scan targets on a placed database, and the starting utilization on the floorplan
+check-floorplan-wacc_slice check-floorplan-wacc: check-floorplan-%: build/%/$(CHECK_PLACED) build/%/2_1_floorplan.odb
+	LEVEL=$* DB=build/$*/$(CHECK_PLACED) FLOORPLAN_DB=build/$*/2_1_floorplan.odb $(CHECK_OPENROAD) scripts/check_floorplan.tcl
+
+check-floorplan-cases: $(CHECK_DIR)/floorplan_broken.odb $(CHECK_DIR)/floorplan_outline.odb $(CHECK_DIR)/floorplan_channel.odb
 	$(call expect_fail,floorplan_broken,LEVEL=wacc_slice DB=$(CHECK_DIR)/floorplan_broken.odb \
 	  $(CHECK_OPENROAD) scripts/check_floorplan.tcl,"^FAIL macro orientation" "^FAIL macro keep-out" "^FAIL macro halo" \
 	  "^FAIL pin sides" "^FAIL pin layers" "^FAIL routed layers" "^FAIL scan flops" "^FAIL scan chains" \
@@ -71,6 +76,8 @@ check-floorplan-cases: $(CHECK_DIR)/floorplan_broken.odb $(CHECK_DIR)/floorplan_
 	$(call expect_fail,floorplan_outline,LEVEL=wacc_slice DB=$(CHECK_DIR)/floorplan_outline.odb \
 	  $(CHECK_OPENROAD) scripts/check_floorplan.tcl,"^FAIL outline" "^FAIL utilization" \
 	  "^FAIL macros in core" "^FAIL port nets" "^FAIL routing layers in database" "^FAIL scan ports")
+	$(call expect_fail,floorplan_channel,LEVEL=wacc DB=$(CHECK_DIR)/floorplan_channel.odb \
+	  $(CHECK_OPENROAD) scripts/check_floorplan.tcl,"^FAIL slice channels: .*u_slice_0-u_slice_1 20.000")
 
 # no unknown control output after the minimum resets, on RTL and on the synthesized netlists
 check-four-state:

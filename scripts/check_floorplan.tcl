@@ -94,6 +94,77 @@ if {[llength $bounds] == 2} {
   report utilization 0 "utilization_bounds is not a pair: $bounds"
 }
 
+# Starting utilization is macros and synthesized cells over the core, before scan and repair. The
+# partition's is the specification's 50% on the base netlist, and the final revision's at most 54%.
+set starting_bounds [dict create base {wacc_slice {0.48 0.52}} final {wacc_slice {0.48 0.54}}]
+set revision base
+if {[info exists ::env(REVISION)]} {
+  set revision $::env(REVISION)
+}
+set floorplan build/$level/2_1_floorplan.odb
+if {[info exists ::env(FLOORPLAN_DB)]} {
+  set floorplan $::env(FLOORPLAN_DB)
+}
+if {![file exists $floorplan] || ![dict exists $starting_bounds $revision]} {
+  report "starting utilization" 0 "$floorplan missing or revision $revision unknown"
+} else {
+  set floorplan_db [odb::dbDatabase_create]
+  odb::read_db $floorplan_db $floorplan
+  set floorplan_block [[$floorplan_db getChip] getBlock]
+  set floorplan_core [$floorplan_block getCoreArea]
+  set synthesized 0.0
+  foreach inst [$floorplan_block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE_WELLTAP"} {
+      set synthesized [expr {$synthesized + double([$master getWidth]) * [$master getHeight]}]
+    }
+  }
+  set starting [expr {$synthesized / ([$floorplan_core dx] * double([$floorplan_core dy]))}]
+  set starting_levels [dict get $starting_bounds $revision]
+  if {[dict exists $starting_levels $level]} {
+    lassign [dict get $starting_levels $level] low high
+    report "starting utilization" [expr {$starting >= $low && $starting <= $high}] \
+      "[format %.3f $starting] of the core in $floorplan, bounds $low to $high"
+  } else {
+    puts "starting utilization: [format %.3f $starting] of the core in $floorplan"
+  }
+  odb::dbDatabase_destroy $floorplan_db
+}
+
+# slice channels and block outline
+if {$level eq "wacc"} {
+  set channel_limit 12.0
+  set slices {}
+  foreach inst $macros {
+    if {[regexp {^u_slice_\d+$} [$inst getName]]} {
+      lappend slices [list [[$inst getBBox] xMin] $inst]
+    }
+  }
+  set channels {}
+  set wide 0
+  set previous {}
+  foreach entry [lsort -integer -index 0 $slices] {
+    set inst [lindex $entry 1]
+    set box [$inst getBBox]
+    if {$previous ne ""} {
+      set last [$previous getBBox]
+      set channel [um [expr {[$box xMin] - [$last xMax]}]]
+      set beside [expr {[$box yMin] < [$last yMax] && [$box yMax] > [$last yMin]}]
+      lappend channels "[$previous getName]-[$inst getName] [format %.3f $channel]"
+      if {!$beside || $channel < 0 || $channel > $channel_limit} {
+        incr wide
+      }
+    }
+    set previous $inst
+  }
+  report "slice channels" [expr {[llength $slices] == 4 && $wide == 0}] \
+    "[llength $slices] slices, channels in um [join $channels {, }], limit $channel_limit"
+
+  set aspect [expr {double([$die dx]) / [$die dy]}]
+  report "aspect ratio" [expr {$aspect >= 2.3 && $aspect <= 2.7}] \
+    "[format %.3f $aspect] ([format %.2f [um [$die dx]]] x [format %.2f [um [$die dy]]] um), bounds 2.3 to 2.7"
+}
+
 # macros
 set orientations [setting macro_orientations]
 set halo [setting macro_halo]
