@@ -1,4 +1,6 @@
 set kit $::env(FLOW_HOME)/platforms/asap7
+
+# the buffer libraries give the units that the wire estimate needs
 foreach vt {L R SL} {
   read_liberty [glob $kit/lib/NLDM/asap7sc7p5t_INVBUF_${vt}VT_SS_nldm_*.lib.gz]
 }
