@@ -152,7 +152,8 @@ check-flat-timing:
 	    CORNER=$$corner MODE=$$mode TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(FLAT_TOP_SPEF) \
 	      SLICE_NETLIST=$(FLAT_SLICE_NETLIST) SLICE_SPEF=$(FLAT_SLICE_SPEF) FLAT_SDC=$(FLAT_SDC) \
 	      $(CHECK_STA) scripts/flat_timing.tcl > $$log 2>&1 || failed=1; \
-	    grep "^flat_timing" $$log || { echo "flat_timing $$corner $$mode: FAIL (no verdict in $$log)"; failed=1; }; \
+	    grep -E "^(note|flat_timing)" $$log; \
+	    grep -q "^flat_timing $$corner $$mode: " $$log || { echo "flat_timing $$corner $$mode: FAIL (no verdict in $$log)"; failed=1; }; \
 	  done; \
 	done; \
 	exit $$failed
