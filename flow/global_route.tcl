@@ -25,16 +25,27 @@ file delete $build/5_1_grt_before.txt
 report_corners $build/5_1_grt_before.txt
 
 # Electrical repair aims below the slew limit, since extraction after routing put a few pins 10 ps over
-# it. Setup is then repaired at the slow corner and hold at the fast one.
-repair_design -slew_margin $route_slew_margin
+# it. It must read global-routing parasitics: lane sums that detour round the upper macro row had
+# 750 ps of slew there and passed on placement estimates. The nets in grt_untouched_nets are left
+# alone, since rerouting them stopped the router with GRT-0183 (heap underflow during 3D maze
+# routing).
+set untouched [get_nets -quiet $grt_untouched_nets]
+if {[llength $untouched]} {
+  set_dont_touch $untouched
+}
 global_route -start_incremental
+repair_design -slew_margin $route_slew_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/5_1_grt_congestion_design.rpt
 estimate_parasitics -global_routing
+if {[llength $untouched]} {
+  unset_dont_touch $untouched
+}
 
+# setup at the slow corner, hold at the fast one
+global_route -start_incremental
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin $route_hold_margin
-global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/5_1_grt_congestion_timing.rpt
 

@@ -3,13 +3,20 @@ set route_adjustments [dict get {
   wacc_slice {M2 0.35 M3 0.3 M4 0.15 M5 0.1}
   wacc {M2 0.35 M3 0.3 M4 0.15 M5 0.1 M6 0.1 M7 0.1}
 } $level]
+
+# nets that global-routing repair leaves alone, for a router fault
+set grt_untouched_nets [dict get {
+  wacc_slice {net7379}
+  wacc {}
+} $level]
+
 set clock_route_bottom M4
 set clock_wire_length 50
 set route_slew_margin 20
 
-# Hold is repaired at the fast corner with a margin, since the slice's hold reads a few ps worse
-# in flat timing at the top than alone.
-set route_hold_margin 10
+# Hold is repaired at the fast corner with a margin. A 10 ps margin left the routed slice +1 ps
+# at FF in sign-off, and its hold reads a few ps worse in flat timing at the top than alone.
+set route_hold_margin 20
 
 # Routed stages repair and report setup at the slow corner and hold at the fast one in one session.
 # The levels have no generated clocks, so the corners' latencies cannot mix.
