@@ -118,7 +118,7 @@ foreach iterm $sram_clocks {
 }
 
 # trunk from the clk pin to the central root, with the root in the south strip between slices 1 and 2
-set root_x 295.0
+set root_x [expr {$core_margin + $core_width / 2.0}]
 set root_y 10.0
 set gate_pins {}
 foreach gate $gates {
@@ -128,13 +128,22 @@ set trunk_loads [concat $gate_pins [lindex [dict get $groups ungated] 1]]
 set root [insert_clock_buffer $clock_buffer clk $trunk_loads [list $root_x $root_y] clock_root]
 set root_net [[$root findITerm Y] getNet]
 set next $root
-foreach {x y} {370.0 8.0 445.0 6.0 520.0 4.0} {
+set trunk_step [expr {$core_width / 8.0}]
+foreach {step y} {1 8.0 2 6.0 3 4.0} {
+  set x [expr {$root_x + $step * $trunk_step}]
   set next [insert_clock_buffer $clock_buffer clk [$next findITerm A] [list $x $y] clock_trunk]
 }
 
 # branches from the root: west and east to two slice gates each, north to the merge gate
 set branch_buffers [dict create]
-set branches {west {150.0 14.0 0 1} east {445.0 14.0 2 3} north {295.0 84.0 4}}
+proc channel_middle {left right} {
+  global block units
+  set left_edge [[[$block findInst u_slice_$left] getBBox] xMax]
+  set right_edge [[[$block findInst u_slice_$right] getBBox] xMin]
+  return [expr {($left_edge + $right_edge) / 2.0 / $units}]
+}
+set branches [list west [list [channel_middle 0 1] 14.0 0 1] east [list [channel_middle 2 3] 14.0 2 3] \
+  north [list $root_x 84.0 4]]
 dict for {branch spec} $branches {
   set loads {}
   foreach index [lrange $spec 2 end] {
@@ -182,24 +191,15 @@ proc delay_ahead {buffers iterms target} {
   set step 20.0
   set stages 0
   set arrival [mean_arrival $iterms]
-  set first [lindex $buffers 0]
-  lassign [$first getLocation] x y
-  set location [list [expr {double($x) / $units}] [expr {double($y) / $units}]]
-  # a clone may sit behind a repeater on the head's input net: its delay goes ahead of the repeater
-  set net [[$first findITerm A] getNet]
-  set inputs {}
-  foreach buffer $buffers {
-    set pin [$buffer findITerm A]
-    while {[$pin getNet] ne $net} {
-      set pin [[[[$pin getNet] getFirstOutput] getInst] findITerm A]
-    }
-    lappend inputs $pin
-  }
   while {$arrival < $target - $step / 2.0} {
     set count [expr {$stages == 0 ? 1 : max(1, int(0.7 * ($target - $arrival) / $step))}]
     for {set i 0} {$i < $count} {incr i} {
-      set input [[$first findITerm A] getNet]
-      insert_clock_buffer $delay_buffer [$input getName] $inputs $location clock_delay
+      foreach buffer $buffers {
+        lassign [$buffer getLocation] x y
+        set input [$buffer findITerm A]
+        insert_clock_buffer $delay_buffer [[$input getNet] getName] [list $input] \
+          [list [expr {double($x) / $units}] [expr {double($y) / $units}]] clock_delay
+      }
     }
     incr stages $count
     estimate_parasitics -placement
@@ -240,17 +240,52 @@ foreach {branch indices} {west {0 1} east {2 3}} {
 set target [expr {[mean_arrival $slice_pins] + $slice_insertion}]
 puts [format "slice clock pins at %.1f ps, registers wanted at %.1f ps" [mean_arrival $slice_pins] $target]
 
-# The tree builder clones a head that drives far-flung sinks, and the clones take the same delay.
+# register clock pins below a buffer of the tree
+proc sinks_below {buffer} {
+  set sinks {}
+  set pending [list $buffer]
+  while {[llength $pending]} {
+    set inst [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set loads {}
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        set loads [concat $loads [[$output getNet] getITerms]]
+      }
+    }
+    foreach iterm $loads {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      if {[$master isSequential] || [$master isBlock]} {
+        lappend sinks $iterm
+      } else {
+        lappend pending [$iterm getInst]
+      }
+    }
+  }
+  return $sinks
+}
+
+# The tree builder clones a head that drives far-flung sinks. A clone may drive its few sinks
+# directly, 240 ps ahead of the head's own tree, so each buffer is padded to the target by the mean
+# arrival of its own sinks.
 dict for {group head} $heads {
-  set loads [lindex [dict get $groups $group] 1]
   set buffers [list $head]
   foreach inst [$block getInsts] {
     if {[string match "clone_*_[$head getName]" [$inst getName]]} {
       lappend buffers $inst
     }
   }
-  lassign [delay_ahead $buffers $loads $target] arrival stages
-  puts [format "%s: %d registers at %.1f ps after %d delay stages, %d head buffers" $group [llength $loads] $arrival $stages [llength $buffers]]
+  foreach buffer $buffers {
+    set loads [sinks_below $buffer]
+    if {[llength $loads] == 0} {
+      continue
+    }
+    lassign [delay_ahead [list $buffer] $loads $target] arrival stages
+    puts [format "%s, %s: %d registers at %.1f ps after %d delay stages" $group [$buffer getName] [llength $loads] $arrival $stages]
+  }
 }
 detailed_placement
 
