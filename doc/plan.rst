@@ -978,3 +978,16 @@ rather than removed from the count or from the RTL.
      - A compliant APB master holds ``apb_paddr`` and the other access
        signals until the access completes, so the held values do not change
        while the request is outstanding.
+
+Coverage of the RTL by the testbench is measured by the sign-off command on
+every CI run. The last run gave 99.5% of lines (403 of 405) and 99.4% of
+branches (158 of 159), against bars of 90%. The lines left uncovered carry the
+upper half of TILES, which increments only after 65,535 tiles.
+
+RTL freeze
+----------
+
+The base RTL is frozen at commit 544835a. Both outlines of Floorplan were
+derived from its netlist. A later change to the RTL needs a reason from a
+report, a review finding or a failing test, and the commit that makes it
+names that reason.
