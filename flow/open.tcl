@@ -37,8 +37,15 @@ proc read_abstracts {} {
 proc read_constraints {} {
   global level platform_dir flow_free_ports clock_layer
   read_sdc constraints/$level.sdc
+
+  # The router keeps only nets above the leaves on the clock layers and routes leaf nets on M2 and
+  # M3 like signals. The slice, whose tree is mostly leaves, keeps the kit's clock estimate of
+  # 51 ohm/um, since an M5 estimate read its leaf stages at half their routed delay and left 190 ps
+  # of skew at global routing. The top's long trunk is estimated on its clock layer.
   source $platform_dir/setRC.tcl
-  set_wire_rc -clock -layer $clock_layer
+  if {[info exists clock_layer]} {
+    set_wire_rc -clock -layer $clock_layer
+  }
 
   # The constraints hold these ports by case analysis. The flow frees them, so that repair buffers
   # their trees and mends hold on the shift paths, and gives them no setup target. Timing views

@@ -38,7 +38,6 @@ set scan_domains {clk {0 1 2 3}}
 set scan_band 3.0
 
 # clock tree
-set clock_layer M5
 set clock_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
 set cts_options {-sink_clustering_max_diameter 40 -sink_clustering_size 16 -distance_between_buffers 60}
