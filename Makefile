@@ -95,6 +95,7 @@ FORCE:
 
 include checks.mk
 include ci.mk
+include signoff.mk
 
 # routing, fill, GDS and the slice's routed views, on eight threads
 ROUTE_THREADS := 8
