@@ -56,10 +56,14 @@ set inputs [list $::env(TOP_NETLIST) $::env(SLICE_NETLIST) $::env(SLICE_SPEF) $s
 if {!$estimate} {
   lappend inputs $top_spef
 }
+set missing {}
 foreach path $inputs {
   if {![file exists $path]} {
-    stop "missing $path"
+    lappend missing $path
   }
+}
+if {[llength $missing]} {
+  stop "missing [join $missing {, }]"
 }
 set work build/checks/flat_timing
 set log_name $work/${corner}_$mode
