@@ -23,11 +23,15 @@ CTS_SCRIPT_wacc_slice := flow/cts.tcl
 CTS_SCRIPT_wacc := flow/wacc_cts.tcl
 
 # The top reads the routed slice's views. Early views, from the placed slice or its tree, serve
-# CI and trials of the top before the slice is routed (SLICE_VIEW_DIR=build/wacc_slice/views_early).
+# CI, which places the top but never routes the slice, and trials of the top before the slice is
+# routed (SLICE_VIEW_DIR=build/wacc_slice/views_early).
 VIEW_SOURCE ?= 3_3_place_dp
 view_files = $(1)/wacc_slice.lef $(foreach corner,slow typical fast,$(1)/wacc_slice_$(corner).lib)
 EARLY_VIEWS := $(call view_files,build/wacc_slice/views_early)
 FINAL_VIEWS := $(call view_files,build/wacc_slice/views)
+ifneq ($(filter ci ci-%,$(MAKECMDGOALS)),)
+SLICE_VIEW_DIR ?= build/wacc_slice/views_early
+endif
 SLICE_VIEW_DIR ?= build/wacc_slice/views
 SLICE_VIEWS := $(call view_files,$(SLICE_VIEW_DIR))
 export SLICE_VIEW_DIR
