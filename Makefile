@@ -108,10 +108,14 @@ KIT_GDS := $(foreach vt,L R SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 .PHONY: route final gds views-final route-wacc_slice final-wacc_slice gds-wacc_slice route-wacc final-wacc gds-wacc
 
+# global-routing scripts of each level, the last one run
+GRT_SCRIPTS_wacc_slice := flow/global_route.tcl
+GRT_SCRIPTS_wacc := flow/global_route.tcl flow/wacc_global_route.tcl
+
 # route_level(level, extra inputs, extra GDS)
 define route_level
-$(eval $(call stage,$(1),5_1_grt,5_1_grt.odb,build/$(1)/4_cts.odb flow/global_route.tcl flow/routing.tcl flow/report.tcl $(COMMON_$(1)) $(2),\
-  $(ROUTE_OPENROAD) flow/global_route.tcl))
+$(eval $(call stage,$(1),5_1_grt,5_1_grt.odb,build/$(1)/4_cts.odb $(GRT_SCRIPTS_$(1)) flow/routing.tcl flow/report.tcl $(COMMON_$(1)) $(2),\
+  $(ROUTE_OPENROAD) $(lastword $(GRT_SCRIPTS_$(1)))))
 $(eval $(call stage,$(1),5_2_route,5_2_route.odb,build/$(1)/5_1_grt.odb flow/detail_route.tcl flow/routing.tcl flow/report.tcl flow/picture.py $(COMMON_$(1)) $(2),\
   $(ROUTE_OPENROAD) flow/detail_route.tcl && $(PYTHON_EXE) flow/picture.py build/$(1)/5_2_route_boxes.txt build/$(1)/5_2_route.png))
 $(eval $(call stage,$(1),6_final,final.odb,build/$(1)/5_2_route.odb flow/finish.tcl flow/routing.tcl $(COMMON_$(1)) $(2),\

@@ -139,6 +139,46 @@ Hold is at the same corner. A dash is a figure that the stage does not give.
      - drc and lvs pass
      - 57.8%
      - slice_signoff_1.rst
+   * - slice-grt-3
+     - ``wacc_slice``
+     - global route in the derived outline, slews repaired on placement estimates
+     - -66.2
+     - -569
+     - -16.8
+     - 0
+     - -
+     - 54.8%
+     - slice_route_outline.rst (stopped, 99 slew violations at 751 ps)
+   * - slice-route-3
+     - ``wacc_slice``
+     - detailed route, slews repaired on global routing, clock estimated on M5
+     - -61.7
+     - -170
+     - -19.1 (FF)
+     - 0
+     - 0 (router)
+     - 54.9%
+     - slice_route_outline.rst
+   * - slice-route-4
+     - ``wacc_slice``
+     - detailed route, clock estimated at the kit's 51 ohm/um
+     - +7.3
+     - 0
+     - +1.3 (SS), +8.9 (FF)
+     - 0
+     - 0 (router)
+     - 54.8%
+     - slice_route_outline.rst
+   * - slice-signoff-3
+     - ``wacc_slice``
+     - full sign-off run on slice-route-4
+     - +11.0
+     - 0
+     - -5.2 (SS, 1 endpoint)
+     - 0
+     - drc and lvs pass
+     - 54.8%
+     - slice_route_outline.rst
 
 The layout pictures are ``wacc_place.png`` (the block after detailed
 placement, slices as their abstracts), ``wacc_slice_cts.png`` (the slice

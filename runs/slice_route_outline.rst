@@ -75,3 +75,21 @@ latest leaf did not converge: in four rounds the latest leaf moved from 334 to
 384 ps, 1,365 delay buffers were added and the skew stayed at 109 ps. It was
 not kept. The SRAM clock pins lead the registers' mean arrival by -36 to +31 ps
 against the planned 50 ps, and the SRAM hold is met by hold buffers instead.
+
+Sign-off (slice-signoff-3)
+--------------------------
+
+``signoff run signoff/wacc_slice.toml`` on slice-route-4 ended SIGNOFF FAIL
+with 24 checks passed, drc, lvs, routing, grid, equiv, rtl, bench, coverage,
+mutants, power (69.7 mW) and ir (0.43% drop) among them. Setup passes at
+every corner in func mode (+11.0 ps at SS), and the gate-level runs pass from
+random starts. The misses, all in signoff/pending::
+
+   fail hold/func/SS: -0.00521 ns (at least 0), issue_slot[6] to g_lane[0].u_lane.index_s0[5]$_DFF_P_/D; 1 of 8822 endpoints miss, by 0.00521 ns in all
+   fail port_skew/func/SS/clk: 0.066986 ns (at most 0.05), g_lane[3].u_lane.products_s0[8]$_DFF_P_/CLK at 0.3132, mean 0.2462; 50 of 884 port registers over
+   fail slew/func/TT: 216.69 ps (at most 60), u_transform.g_row[0].u_row_transform.g_term[1].u_add.a[14]$_DFF_P_/CLK; 6 of 3967 pins over
+
+Hold at FF is +2.4 ps, less than the 4 to 6 ps by which a block's hold can
+read worse in flat timing at the top. The port skew comes from the lane leaves
+described above. The clock slew miss is one leaf whose registers detailed
+placement spread over 50 um, out of reach of the 50 um wire repair.
