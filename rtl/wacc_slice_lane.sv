@@ -98,6 +98,7 @@ module wacc_slice_lane
   for (genvar bank = 0; bank < 2; bank++) begin : g_bank
     wacc_acc_ram u_ram (
       .clk        (clk),
+      .reset      (reset_q),
       .test_mode  (test_mode),
       .read       (read_bank_s0[bank]),
       .write      (write_bank_s3[bank]),
