@@ -98,7 +98,6 @@ module wacc_slice_lane
   for (genvar bank = 0; bank < 2; bank++) begin : g_bank
     wacc_acc_ram u_ram (
       .clk        (clk),
-      .reset      (reset_q),
       .test_mode  (test_mode),
       .read       (read_bank_s0[bank]),
       .write      (write_bank_s3[bank]),
@@ -154,5 +153,28 @@ module wacc_slice_lane
       write_bank_s3[1] <= write_s2 & bank_s2;
     end
   end
+
+`ifndef SYNTHESIS
+  // No macro sees a read and a write in one cycle. The check starts after eight cycles of reset
+  // in a row, as in the merge, since the enables before the first reset are whatever power-up left.
+  logic [3:0] reset_cycles = '0;
+
+  always_ff @(posedge clk) begin
+    if (!reset_q) begin
+      reset_cycles <= reset_cycles[3] ? reset_cycles : '0;
+    end else if (!reset_cycles[3]) begin
+      reset_cycles <= reset_cycles + 4'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_cycles[3] && !reset_q) begin
+      for (int bank = 0; bank < 2; bank++) begin
+        assert (!(read_bank_s0[bank] === 1'b1 && write_bank_s3[bank] === 1'b1))
+          else $error("wacc_slice_lane: read and write of bank %0d in one cycle", bank);
+      end
+    end
+  end
+`endif
 
 endmodule
