@@ -45,8 +45,8 @@ changes to the architecture are reviewed the same way.
        its word.
      - ``+test=bubbles`` (bubbles of 1 to 4 cycles at every beat position,
        slots revisited at distances 1 to 6, a first pass followed after 0 to
-       6 cycles by a middle pass). Assertion in the SRAM wrapper: no read
-       and write in one cycle.
+       6 cycles by a middle pass). Assertion in the lane: no read and
+       write of one macro in a cycle.
    * - DR-3
      - The idle condition ignored the tile port. A layer ends with
        ``tile_ready`` low and its last tile in the output register. After

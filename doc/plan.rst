@@ -990,7 +990,8 @@ RTL freeze
 The base RTL is frozen at commit 544835a. Both outlines of Floorplan were
 derived from its netlist. A later change to the RTL needs a reason from a
 report, a review finding or a failing test, and the commit that makes it
-names that reason. Since the freeze the RTL has changed once, in 57df106: the SRAM
-wrapper's simulation-only check of a read and a write in one cycle now starts
-after eight cycles of reset, because the top's gate-level runs from random
-starts fired it before the first reset. The netlists are unchanged.
+names that reason. Since the freeze the RTL has changed once, in 3e1f027:
+the simulation-only check of a read and a write of one macro in a cycle moved
+from the SRAM wrapper into the lane and now starts after eight cycles of
+reset, because the top's gate-level runs from random starts fired it before the
+first reset. Both synthesized netlists are unchanged, byte for byte.
