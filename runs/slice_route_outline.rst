@@ -93,3 +93,8 @@ Hold at FF is +2.4 ps, less than the 4 to 6 ps by which a block's hold can
 read worse in flat timing at the top. The port skew comes from the lane leaves
 described above. The clock slew miss is one leaf whose registers detailed
 placement spread over 50 um, out of reach of the 50 um wire repair.
+
+A fourth full run (slice-signoff-4, ``--record``, RTL at commit 3e1f027) wrote
+runs/signoff.csv and gave the same figures: 25 checks passed, slack and clocks
+open on the rows of signoff/pending, and record failing only because its
+pending row had become empty. The row has been removed.

@@ -1,0 +1,20 @@
+name,figure,value
+wacc_slice,bench_cycles,3565
+wacc_slice,bench_final_pass_products_per_cycle,36
+wacc_slice,bench_idle_end_ns,3206
+wacc_slice,bench_idle_start_ns,2806
+wacc_slice,bench_load_end_ns,2742
+wacc_slice,bench_load_start_ns,104
+wacc_slice,bench_products_per_cycle,48
+wacc_slice,cell_area_um2,4084.41
+wacc_slice,core_area_um2,22992.1
+wacc_slice,die_area_um2,23654.6
+wacc_slice,excepted_endpoints,0
+wacc_slice,exceptions,4
+wacc_slice,hold_slack_ns,-0.00521
+wacc_slice,period_ns,1
+wacc_slice,power_mw,69.7292
+wacc_slice,setup_slack_ns,0.011042
+wacc_slice,synth_cells,21696
+wacc_slice,timed_endpoints,18654
+wacc_slice,wire_length_um,207418
