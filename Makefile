@@ -112,14 +112,18 @@ KIT_GDS := $(foreach vt,L R SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 GRT_SCRIPTS_wacc_slice := flow/global_route.tcl
 GRT_SCRIPTS_wacc := flow/global_route.tcl flow/wacc_global_route.tcl
 
+# finishing scripts of each level, the last one run
+FINISH_SCRIPTS_wacc_slice := flow/finish.tcl
+FINISH_SCRIPTS_wacc := flow/finish.tcl flow/wacc_finish.tcl
+
 # route_level(level, extra inputs, extra GDS)
 define route_level
 $(eval $(call stage,$(1),5_1_grt,5_1_grt.odb,build/$(1)/4_cts.odb $(GRT_SCRIPTS_$(1)) flow/routing.tcl flow/report.tcl $(COMMON_$(1)) $(2),\
   $(ROUTE_OPENROAD) $(lastword $(GRT_SCRIPTS_$(1)))))
 $(eval $(call stage,$(1),5_2_route,5_2_route.odb,build/$(1)/5_1_grt.odb flow/detail_route.tcl flow/routing.tcl flow/report.tcl flow/picture.py $(COMMON_$(1)) $(2),\
   $(ROUTE_OPENROAD) flow/detail_route.tcl && $(PYTHON_EXE) flow/picture.py build/$(1)/5_2_route_boxes.txt build/$(1)/5_2_route.png))
-$(eval $(call stage,$(1),6_final,final.odb,build/$(1)/5_2_route.odb flow/finish.tcl flow/routing.tcl $(COMMON_$(1)) $(2),\
-  $(ROUTE_OPENROAD) flow/finish.tcl))
+$(eval $(call stage,$(1),6_final,final.odb,build/$(1)/5_2_route.odb $(FINISH_SCRIPTS_$(1)) flow/routing.tcl $(COMMON_$(1)) $(2),\
+  $(ROUTE_OPENROAD) $(lastword $(FINISH_SCRIPTS_$(1)))))
 $(eval $(call stage,$(1),6_gds,final.gds,build/$(1)/final.odb build/$(1)/final.def flow/gds.py $(KIT_GDS) $(3),\
   $(PYTHON_EXE) flow/gds.py $(1)))
 build/$(1)/final.def build/$(1)/final.v build/$(1)/final.spef: build/$(1)/final.odb ;

@@ -179,6 +179,36 @@ Hold is at the same corner. A dash is a figure that the stage does not give.
      - drc and lvs pass
      - 54.8%
      - slice_route_outline.rst
+   * - top-cts-3
+     - ``wacc``
+     - own trunk on the routed slice's views, each head and clone padded to its own sinks
+     - -0.8
+     - -3
+     - +19.9
+     - -
+     - -
+     - 69.4%
+     - top_route.rst
+   * - top-grt-1, top-grt-2
+     - ``wacc``
+     - global route, setup repair with buffer removal
+     - -144.3
+     - -37,424
+     - -92.9
+     - 0
+     - -
+     - 69.6%
+     - top_route.rst (stopped with GRT-0228)
+   * - top-grt-3
+     - ``wacc``
+     - global route, setup repair keeping buffers, no hold repair
+     - -36.1
+     - -2,032
+     - -92.2 (SS), -76.3 (FF)
+     - 0
+     - -
+     - 69.6%
+     - top_route.rst
 
 The layout pictures are ``wacc_place.png`` (the block after detailed
 placement, slices as their abstracts), ``wacc_slice_cts.png`` (the slice
