@@ -297,8 +297,9 @@ set merge_loads [lindex [dict get $groups merge] 1]
 set wanted [expr {[mean_arrival $merge_loads] - $sram_clock_lead - $sram_buffer_delay}]
 set taps {}
 foreach inst [$block getInsts] {
-  if {![string match clkbuf* [$inst getName]] && ![string match clock_delay* [$inst getName]]
-      && ![string match clock_head_merge* [$inst getName]]} {
+  # Taps come from the merge tree alone. Taps from any tree let seven tile-buffer clocks hang on
+  # the ungated tree, which equivalence found and which gave a spurious tile in gate-level idle runs.
+  if {![string match *clock_head_merge* [$inst getName]]} {
     continue
   }
   set iterm [$inst findITerm Y]
