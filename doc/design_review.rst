@@ -6,18 +6,20 @@ it: area and pins against the floorplan, timing budgets across the boundaries
 and corners, the clock and power plans, and the design's own hazards. Only
 faults that could be shown with a failing case were kept. Each fix below is in
 the specification, and each finding is covered by a named testbench run or
-sign-off item. DR-8 to DR-10 were found on a second reading of the plan. Later
-changes to the architecture are reviewed the same way.
+sign-off item, whose last result is in the last column. DR-8 to DR-10 were
+found on a second reading of the plan. Later changes to the architecture are
+reviewed the same way.
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 38 8 28 20
+   :widths: 5 30 7 22 18 18
 
    * - ID
      - Failing case
      - Severity
      - Fix
      - Covered by
+     - Result
    * - DR-1
      - Final passes were spaced on row pair 0, so tiles could finish closer
        than four cycles apart. With a one-cycle gap in slot C (row pairs at
@@ -33,6 +35,9 @@ changes to the architecture are reviewed the same way.
        values, four tiles per slot in order, ``tile_group_end``, a credit
        check). RTL assertions: no result register reloaded while pending,
        credits 128 whenever idle.
+     - ``+test=final`` passes in CI at badd8f9, four tiles per slot in
+       order and 128 credits at its end. Neither assertion fired in the
+       bench runs.
    * - DR-2
      - The bank and read-after-write rules were checked in the wrong cycles.
        A beat issued in t reads at t+2 and writes at t+5, so its read meets
@@ -47,6 +52,8 @@ changes to the architecture are reviewed the same way.
        slots revisited at distances 1 to 6, a first pass followed after 0 to
        6 cycles by a middle pass). Assertion in the lane: no read and
        write of one macro in a cycle.
+     - ``+test=bubbles`` passes in CI at badd8f9. The lane's assertion
+       did not fire in the bench runs.
    * - DR-3
      - The idle condition ignored the tile port. A layer ends with
        ``tile_ready`` low and its last tile in the output register. After
@@ -59,6 +66,7 @@ changes to the architecture are reviewed the same way.
      - ``+test=idle`` (a layer ending with the tile port blocked past
        hold-off 0 and 255, then every tile received once). RTL assertion:
        ``tile_valid`` never high while the merge gate is closed.
+     - ``+test=idle`` passes in CI at badd8f9, every tile received once.
    * - DR-4
      - Gated slice clocks missed configuration writes and reset. In the
        final revision a bias write reaches a slice with its gate closed and
@@ -75,6 +83,10 @@ changes to the architecture are reviewed the same way.
        sequence and with the clock stopped) and the four-state simulation
        after minimum resets. ``+test=idle`` with ``WACC_FINAL`` defined
        (bias writes after the gates close).
+     - ``+test=random_start`` passes in CI at badd8f9, the four-state run
+       passes on the RTL and the synthesized netlists, and the gate-level
+       random starts of slice-signoff-3 pass. The ``WACC_FINAL`` run
+       waits for the final revision's RTL.
    * - DR-5
      - Configuration was split across the two reset domains. With copies in
        ``clk``, ``rst_n`` alone resets the copies while GROUP still reads
@@ -93,6 +105,7 @@ changes to the architecture are reviewed the same way.
        write, an access in the first cycle after each reset) and
        ``+test=apb`` (a GROUP write swept across a wake-up and across the
        end of a layer).
+     - ``+test=resets`` and ``+test=apb`` pass in CI at badd8f9.
    * - DR-6
      - A gate enable taken from ``prod_valid`` misses gating setup at SS.
        Each slice gate sees its clock about 290 ps before the mean arrival.
@@ -106,6 +119,10 @@ changes to the architecture are reviewed the same way.
      - Sign-off slack check, item ``gating/func/SS``. ``+test=idle``
        (beats after gated idle periods longer than the hold-off, at hold-off
        0, 16 and 255, every tile exact).
+     - The gating setup at the slice gates' enables passes at SS with
+       +158.5 ps (top-signoff-1). +test=idle passes in CI at badd8f9. Its
+       gate-level run on the routed top fails on the tile-buffer clock
+       fault listed in signoff/pending, which is not a gating path.
    * - DR-7
      - The cell estimates were low. Counted from its units the top
        synthesizes to about 11,500 cells and places at about 13,300 with
@@ -122,6 +139,10 @@ changes to the architecture are reviewed the same way.
      - Per-module Yosys cell count of each level at the first synthesis,
        and the sign-off placement check's ``placed_cells`` figure at each
        level after the clock tree.
+     - After routing the slice has 29,903 cells and the top 25,764, so
+       the block has 145,376, taps, fill and macros left out (slice-
+       route-4, top-route-1). Scan, hold buffers and repair added 42% to
+       the synthesized count.
    * - DR-8
      - The top's IR-drop check would leave out the current of the four
        slices. Each slice is a hardened block whose load must reach the
@@ -133,6 +154,9 @@ changes to the architecture are reviewed the same way.
        The top's run must show that load and fails where a macro has no
        power figure.
      - The top's sign-off IR-drop check (``ir``).
+     - The top's IR run carries the slices' full load and fails: 2.70% on
+       VDD and 5.82% on VSS against 1.5% (top-signoff-1). Its grid must
+       be strengthened.
    * - DR-9
      - A broken row-pair sequence could leak tile-buffer reservations, so
        that issue stops for good after enough aborted final passes. A
@@ -143,6 +167,7 @@ changes to the architecture are reviewed the same way.
        pair 2 without its open, reserved sequence is discarded.
      - ``+test=malformed`` (aborts far beyond the buffer's credits, a
        repeated last row pair 2 against a full buffer).
+     - ``+test=malformed`` passes in CI at badd8f9.
    * - DR-10
      - The product port could accept a beat on the edge that resets its
        skid, because the registered ``prod_ready`` stays 1 until that edge.
@@ -155,3 +180,5 @@ changes to the architecture are reviewed the same way.
      - ``+test=resets``, ``+test=random_start`` and ``+test=random``, whose
        port checks require ``prod_ready`` and ``tile_valid`` low from the
        fourth ``clk`` edge after ``rst_n`` falls.
+     - ``+test=resets``, ``+test=random_start`` and ``+test=random`` pass
+       in CI at badd8f9.

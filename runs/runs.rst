@@ -209,8 +209,38 @@ Hold is at the same corner. A dash is a figure that the stage does not give.
      - -
      - 69.6%
      - top_route.rst
+   * - slice-signoff-4
+     - ``wacc_slice``
+     - full sign-off run with ``--record`` on slice-route-4
+     - +11.0
+     - 0
+     - -5.2 (SS, 1 endpoint)
+     - 0
+     - drc and lvs pass
+     - 54.8%
+     - slice_route_outline.rst
+   * - top-route-1
+     - ``wacc``
+     - detailed route, fill and GDS, hold left unrepaired
+     - +25.7
+     - 0
+     - -102.1 (SS), -81.4 (FF)
+     - 0
+     - 0 (router)
+     - 69.6%
+     - top_route.rst
+   * - top-signoff-1
+     - ``wacc``
+     - full sign-off run on top-route-1
+     - -6.4
+     - -25
+     - -103.2 (SS)
+     - 0
+     - lvs passes; drc see record
+     - 69.6%
+     - top_route.rst
 
 The layout pictures are ``wacc_place.png`` (the block after detailed
 placement, slices as their abstracts), ``wacc_slice_cts.png`` (the slice
-after its clock tree), ``wacc_cts.png`` (the block after its clock tree) and
-``wacc_slice_route.png`` (the routed slice).
+after its clock tree), ``wacc_cts.png`` (the block after its clock tree), ``wacc_slice_route.png`` (the routed slice, slice-route-4) and
+``wacc_route.png`` (the routed block, top-route-1).

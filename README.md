@@ -20,56 +20,67 @@ interface* (doc/interface.rst), and the review findings with their tests are in
 ## Targets and results
 
 Each figure names the run that gave it. Runs are recorded under runs/
-(runs/runs.rst holds the table): slice-cts-2 was made at commit bec9aea,
-top-place-2 at commit 9f04e34, slice-signoff-2 from the scripts of commit
-2a3ca56, and the CI figures at commit 1637a3d. The slice is routed and has had
-two full `signoff run`s (slice-signoff-2: SIGNOFF FAIL, 23 checks passed); the
-top is not routed.
+(runs/runs.rst holds the table). The RTL is frozen at commit 544835a, and both
+outlines were derived from its netlist at 50% partition utilization
+(*Winograd output accumulator specification*, Floorplan). The slice figures
+come from the flow at commit 6077bad (slice-route-4, slice-signoff-3), the
+top's from commit fa05d04 (top-route-1, top-signoff-1), and the CI figures from commit ceb4f4a. The tile-buffer clock fix of commit 95e91db has not been built yet.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | throughput, accumulate passes | 48 products a cycle | 48.0 | bench `+test=workload`, CI |
 | throughput, final passes | 36 products a cycle | 36.0 | bench `+test=workload`, CI |
-| slice setup at SS, 1.0 GHz | slack of at least 0 | -37.4 ps at sign-off, mostly `scan_en` into SE pins, which func mode leaves free | slice-signoff-2 |
-| top setup at SS, 1.0 GHz | slack of at least 0 | +0.2 ps after placement with ideal clocks; -274 ps after its clock tree, on `rst_n` into its synchronizers, otherwise -20 ps | top-place-2, top-cts-2 |
-| hold at SS and FF | slack of at least 0 | slice +0.96 ps at sign-off; top +19.8 ps at SS, -41.1 ps at FF after its tree | slice-signoff-2, top-cts-2 |
-| SLVT share of cells | at most 28% | 5.0% (slice 5.4%, top 3.2%) | slice-cts-2, top-place-2 |
-| partition starting utilization | 50% | 53.3% of the slice outline at synthesis, 56.4% placed with scan | synthesis and placement of the slice |
-| cells, synthesized | slice about 21,000, top about 12,500 | slice 21,703, top 15,618, block 102,426 | first synthesis |
-| static IR drop | 1.5% per level | slice 0.55% at 69.6 mW; top not measured | slice-signoff-2 |
-| idle standard-cell power | at most 15% of full load | not measured | open |
-| mutants caught | 85% of 30, 70% of 20 in control | 96.7%, 85% | CI |
-| routing | no overflow, no router violation | slice: 0 overflow, 0 violations after detailed routing | slice-grt-2, slice-route-1 |
-| DRC, LVS | clean | slice: drc and lvs pass; top not routed | slice-signoff-2 |
+| coverage | 90% of lines and branches | 99.5% of lines, 99.4% of branches | CI |
+| mutants caught | 85% of 30, 70% of 20 in control | 96.7%, 85% | CI, slice-signoff-3 |
+| slice setup, SS, 1.0 GHz | slack of at least 0 | +11.0 ps | slice-signoff-3 |
+| slice hold, SS and FF | slack of at least 0 | -5.2 ps at SS on one endpoint, +2.4 ps at FF | slice-signoff-3 |
+| slice port skew | at most 50 ps | 67.0 ps at SS | slice-signoff-3 |
+| top setup and hold | slack of at least 0 | setup -6.4 ps at SS on 7 endpoints; hold -103.2 ps at SS, -82.2 ps at FF (hold not repaired) | top-signoff-1 |
+| flat timing, SS and FF | slack of at least 0 | SS func: setup -13.4 ps, hold -103.2 ps; FF func: setup +146.6 ps, hold -82.2 ps; shift: setup +448.0 (SS) and +634.5 ps (FF), hold as func | `make check-flat-timing` on top-route-1 and slice-route-4 |
+| partition starting utilization | 50% | slice 50.0% (block 68.4%) | slice and block floorplans, `make check-floorplan-*` |
+| channels between slices | at most 12 um | 12.0 um | top placement, `check-floorplan-wacc` |
+| outline | near 2.5:1 | block die 605.34 x 243.54 um (2.49), slice die 140.40 x 168.48 um | floorplans |
+| placed cells | about 97,000 (102,426 synthesized, DR-7) | slice 29,903, top 25,764, block 145,376, taps, fill and macros left out | slice-route-4, top-route-1 |
+| SLVT share of cells | at most 28% | 4.9% of the block's 145,376 cells (slice 5.0%) | `make check-slvt` on the final netlists |
+| static IR drop | 1.5% per level | slice 0.43% at 69.7 mW; top 2.70% (VDD) and 5.82% (VSS) with the slices' full load | slice-signoff-3, top-signoff-1 |
+| idle standard-cell power | at most 15% of full load | IDLE | IDLERUN |
+| routing | no overflow, no router violation | 0 and 0 at both levels; one corner-spacing marker at the top in sign-off | slice-route-4, top-route-1, top-signoff-1 |
+| DRC, LVS | clean | slice: drc and lvs pass; top TOPDRC | slice-signoff-3, TOPSIGNOFF |
 
 ## Status
 
-Closed: the specification, the reference model and the RTL of both levels;
-the self-checking testbench (ten runs, all passing, 48 and 36 products a cycle);
-mutants over the bars; constraints by mode for both levels; the flow through
-detailed placement at both levels with scan chains stitched by location;
-`signoff run --early` clean on both levels; the project's own checks
-(floorplan and scan targets, four-state run after reset, scan shift, SLVT
-share, view comparison, idle ratio), each shown failing on a bad input.
+Closed: the specification, the reference model and the RTL of both levels,
+frozen at 544835a; the self-checking testbench (ten runs, all passing, 48 and
+36 products a cycle) with coverage and mutants over their bars in CI;
+constraints by mode for both levels; both outlines derived from the base
+netlist; the flow through routing, fill and GDS at both levels with scan
+chains stitched by location, and a full `signoff run` of each level
+(slice-signoff-4: 25 checks passed, the rest open in signoff/pending;
+top-signoff-1: see below); scan shift through all 21 chains of the final
+netlists (0 of 200 bits wrong in each); `signoff run --early` clean on both levels; the
+project's own checks (floorplan, channel and scan targets, four-state run after
+reset, scan shift, SLVT share, view comparison, idle ratio, flat timing), each
+shown failing on a bad input.
 
-Open, in the order they will be taken:
+Open:
 
-- the top's clock tree: the planned trunk (flow/wacc_cts.tcl) closes hold at
-  SS (top-cts-2), but setup misses by 274 ps on `rst_n` into its synchronizers,
-  whose pin lies 590 um of wire away, hold misses by 41 ps at FF, and the run
-  was made in a copy with the slice's views from its clock tree
-  (`make VIEW_SOURCE=4_cts`), not yet through the default make target;
-- the slice's sign-off misses in signoff/pending (setup -37.4 ps, mostly from
-  `scan_en` in func mode; gatesim, whose block check fired before the first
-  reset in random starts), the top's routing and the top's full `signoff run`;
-- hold at the FF corner, the SRAM clock lead of about 50 ps (1 to 19 ps now),
-  75 pins of the top over the 320 ps slew limit by up to 28 ps;
-- static IR drop per level, the idle power ratio, DRC and LVS, which need the
-  routed design;
-- the scan shift simulation through every chain of the final netlists (the
-  script exists and passed on the placed slice);
-- the RTL freeze and the outlines derived from it (the slice now fills its
-  135 x 160 um outline to 53% at synthesis, against the 50% starting target);
+- the top's tile-buffer clocks: seven of the eight write clocks hung on the
+  ungated tree, which equivalence, the RTL comparison and the gate-level idle
+  run found in top-signoff-1. The tap search is fixed in flow/wacc_cts.tcl
+  (95e91db) but the top has not been rebuilt with it;
+- the top's hold: its tree was balanced on placement estimates and drifted
+  apart on global routing by up to 150 ps between register groups, and hold
+  repair on global-routing parasitics did not finish in an hour, so the top
+  was routed without hold repair (hold -103.2 ps, runs/top_route.rst);
+- the top's static IR drop (2.70% and 5.82% against 1.5%), whose grid is too
+  sparse for the slices' full load, and 40 pins over the slew limit;
+- the top's setup (-6.4 ps on the tile port), port skew (50.9 ps) and clock
+  pin slew at TT, the [[crossing]] entries for its 1,108 synchronized
+  crossings and the [[allow]] entries for 16 unread APB inputs;
+- the slice's port skew (67.0 ps against 50 ps), its hold miss of 5.2 ps on
+  one endpoint, one clock leaf over the 60 ps slew limit at TT, and the SRAM
+  clock lead (-36 to +31 ps against the planned 50 ps);
+- ECO stages on the routed databases for the last violations;
 - the final revision (bias and ReLU), specified and modelled but not built.
 
 The design is not signed off. The open sign-off items and their figures are
@@ -77,16 +88,20 @@ listed in signoff/pending.
 
 ## Build and test
 
-The test command is `make ci`. It runs the bench and the mutants through
-`signoff`, the slice through global and detailed placement, `signoff run
---early` on both levels, and the project's own checks with their bad inputs.
-It takes about 11 minutes on 15 cores.
+The test command is `make ci`. It runs the bench, coverage and the mutants
+through `signoff`, both levels through detailed placement (the top on the
+slice's early views), `signoff run --early` on both levels, and the project's
+own checks with their bad inputs. It took 13 minutes on 15 cores at commit
+badd8f9.
 
 | target | what it builds |
 |---|---|
 | `make place` | both levels through detailed placement (build/LEVEL/3_3_place_dp.odb) |
-| `make cts` | the slice's clock tree |
-| `make views` | the slice's abstract LEF and Liberty a corner, for the top |
+| `make cts` | the slice's clock tree (`make build/wacc/4_cts.odb` for the top's) |
+| `make views` | early slice views (abstract and Liberty a corner) from its placed database, for CI and trials |
+| `make route`, `make final`, `make gds` | both levels routed, filled and streamed to GDS |
+| `make views-final` | the routed slice's abstract and Liberty a corner, which the top reads |
+| `make signoff` | every level to GDS, `signoff run` on the slice and the top, then the project's own checks; build/signoff/summary.txt lists each step with its time |
 | `make ci` | the checks above |
 | `make checks` | the project's own checks on the built databases |
 
