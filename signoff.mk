@@ -11,7 +11,7 @@ SIGNOFF_MAKE := $(MAKE) --no-print-directory $(foreach level,wacc_slice wacc,-o 
 .PHONY: signoff activity
 
 # workload activity of the final netlists, one file for each window
-$(ACTIVITY_DIR)/load.vcd: $(ACTIVITY_NETLISTS) scripts/activity.sh tests/activity_window.sv models/ICGx1_ASAP7_75t_R.v \
+$(ACTIVITY_DIR)/load.vcd: $(ACTIVITY_NETLISTS) scripts/activity.sh tests/activity_window.sv models/ICGx1_ASAP7_75t_R.v models/ICGx4_ASAP7_75t_R.v \
 	designs/wacc.json rtl/wacc_pkg.sv tb/wacc_model.sv tb/wacc_tb.sv models/fakeram_256x64.v models/fakeregfile_128x64.v
 	ACTIVITY_DIR=$(ACTIVITY_DIR) scripts/activity.sh $(ACTIVITY_NETLISTS)
 $(ACTIVITY_DIR)/idle.vcd: $(ACTIVITY_DIR)/load.vcd ;

@@ -36,7 +36,7 @@ yosys -q -p "${liberty[*]} write_verilog -noattr $work/cells.v" > $work/cells.lo
 # Icarus cannot compile the bench (unpacked structs), so Verilator runs it. The window module is a
 # second top, and most instances are named _N_, which tracing leaves out unless told otherwise.
 libraries=()
-for model in $work/cells.v models/ICGx1_ASAP7_75t_R.v models/fakeram_256x64.v models/fakeregfile_128x64.v; do
+for model in $work/cells.v models/ICGx1_ASAP7_75t_R.v models/ICGx4_ASAP7_75t_R.v models/fakeram_256x64.v models/fakeregfile_128x64.v; do
   libraries+=(-v $model)
 done
 verilator --binary --timing --trace-vcd --trace-underscore --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
