@@ -81,6 +81,12 @@ signoff/pending with its cause::
    fail unlisted/func: 1108 crossings with no [[crossing]] entry
    fail unread_input: 16 unread inputs not listed under [[allow]]
    fail rules/Corner_Spacing/M3: 1 in violations.txt: _01027_ and net11869 at 124.263 7.083 um
+   fail rule/M3.S.6: 1 of 'Min. corner-to-corner spacing between two M3 : 20nm' at (124.26, 7.08) in wacc; stock blocks have none
+   fail wacc_slice: build/signoff/wacc_slice/report.json says FAIL
+   error run: runs/signoff.csv has no row for wacc: run once with --record, and commit it
+
+The run ended SIGNOFF FAIL with 17 checks passed, in about 30 minutes on
+eight jobs. Power at full load is 351 mW.
 
 The tile-buffer clock fault is a real one. The top's tree chose each SRAM
 clock's tap from any clock tree near the macro, and seven of the eight write

@@ -45,7 +45,7 @@ top's from commit fa05d04 (top-route-1, top-signoff-1), and the CI figures from 
 | static IR drop | 1.5% per level | slice 0.43% at 69.7 mW; top 2.70% (VDD) and 5.82% (VSS) with the slices' full load | slice-signoff-3, top-signoff-1 |
 | idle standard-cell power | at most 15% of full load | IDLE | IDLERUN |
 | routing | no overflow, no router violation | 0 and 0 at both levels; one corner-spacing marker at the top in sign-off | slice-route-4, top-route-1, top-signoff-1 |
-| DRC, LVS | clean | slice: drc and lvs pass; top TOPDRC | slice-signoff-3, TOPSIGNOFF |
+| DRC, LVS | clean | slice: drc and lvs pass; top: lvs passes, drc has one M3 corner-spacing marker | slice-signoff-4, top-signoff-1 (SIGNOFF FAIL, 17 checks passed) |
 
 ## Status
 
@@ -56,7 +56,7 @@ constraints by mode for both levels; both outlines derived from the base
 netlist; the flow through routing, fill and GDS at both levels with scan
 chains stitched by location, and a full `signoff run` of each level
 (slice-signoff-4: 25 checks passed, the rest open in signoff/pending;
-top-signoff-1: see below); scan shift through all 21 chains of the final
+top-signoff-1: SIGNOFF FAIL with 17 checks passed, its misses below); scan shift through all 21 chains of the final
 netlists (0 of 200 bits wrong in each); `signoff run --early` clean on both levels; the
 project's own checks (floorplan, channel and scan targets, four-state run after
 reset, scan shift, SLVT share, view comparison, idle ratio, flat timing), each
