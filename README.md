@@ -24,7 +24,7 @@ Each figure names the run that gave it. Runs are recorded under runs/
 outlines were derived from its netlist at 50% partition utilization
 (*Winograd output accumulator specification*, Floorplan). The slice figures
 come from the flow at commit 6077bad (slice-route-4, slice-signoff-3), the
-top's from commit fa05d04 (top-route-1, top-signoff-1), and the CI figures from commit ceb4f4a. The tile-buffer clock fix of commit 95e91db has not been built yet.
+top's from commit fa05d04 (top-route-1, top-signoff-1), and the CI figures from commit da92462. The tile-buffer clock fix of commit 95e91db has not been built yet.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -43,7 +43,7 @@ top's from commit fa05d04 (top-route-1, top-signoff-1), and the CI figures from 
 | placed cells | about 97,000 (102,426 synthesized, DR-7) | slice 29,903, top 25,764, block 145,376, taps, fill and macros left out | slice-route-4, top-route-1 |
 | SLVT share of cells | at most 28% | 4.9% of the block's 145,376 cells (slice 5.0%) | `make check-slvt` on the final netlists |
 | static IR drop | 1.5% per level | slice 0.43% at 69.7 mW; top 2.70% (VDD) and 5.82% (VSS) with the slices' full load | slice-signoff-3, top-signoff-1 |
-| idle standard-cell power | at most 15% of full load | IDLE | IDLERUN |
+| idle standard-cell power | at most 15% of full load | 6.3% (6.7 mW idle, 107 mW at full load, TT, gate-level activity of the workload on the final netlists) | `make check-idle-ratio` on top-route-1 and slice-route-4 |
 | routing | no overflow, no router violation | 0 and 0 at both levels; one corner-spacing marker at the top in sign-off | slice-route-4, top-route-1, top-signoff-1 |
 | DRC, LVS | clean | slice: drc and lvs pass; top: lvs passes, drc has one M3 corner-spacing marker | slice-signoff-4, top-signoff-1 (SIGNOFF FAIL, 17 checks passed) |
 
@@ -91,8 +91,8 @@ listed in signoff/pending.
 The test command is `make ci`. It runs the bench, coverage and the mutants
 through `signoff`, both levels through detailed placement (the top on the
 slice's early views), `signoff run --early` on both levels, and the project's
-own checks with their bad inputs. It took 13 minutes on 15 cores at commit
-badd8f9.
+own checks with their bad inputs. It took 13 to 17 minutes on 15 cores, the
+last time at commit da92462 while other runs shared the machine.
 
 | target | what it builds |
 |---|---|
