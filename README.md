@@ -81,6 +81,11 @@ Open:
   one endpoint, one clock leaf over the 60 ps slew limit at TT, and the SRAM
   clock lead (-36 to +31 ps against the planned 50 ps);
 - ECO stages on the routed databases for the last violations;
+- `make signoff` has not yet run end to end from a clean checkout, so its
+  duration is not recorded;
+- the idle-ratio script reports a ratio even when the parasitics do not
+  annotate (a run on stale netlists printed PASS over 791,729 SPEF warnings),
+  so it must fail on unannotated nets as flat timing does;
 - the final revision (bias and ReLU), specified and modelled but not built.
 
 The design is not signed off. The open sign-off items and their figures are
