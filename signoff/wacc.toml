@@ -44,3 +44,41 @@ reason = "scan flops are swapped in after the floorplan and the chains stitched 
 what = "unread_input"
 names = ["apb_pprot"]
 reason = "the register file has no protection levels, so the access type is not decoded"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]", "apb_pstrb[3]"]
+reason = "no writable field lies above bit 16 (STATUS.SEQ_ERR clear), so synthesis removes the bridge's upper write-data bits and the top byte strobe"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "asynchronous reset input, asserted and released through two-stage synchronizers in each clock domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+modes = ["func"]
+reason = "asynchronous APB reset input, asserted and released through two-stage synchronizers in each clock domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_bridge.request", "u_registers.acknowledge"]
+reason = "four-phase handshake of the APB bridge, two stages on each side"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge.access_address", "u_apb_bridge.access_write", "u_apb_bridge.access_data", "u_apb_bridge.access_strobe"]
+reason = "held in the bridge from request to acknowledge; the register file reads them only once the request synchronizer has toggled"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.response_data", "u_registers.response_error"]
+reason = "held in the register file until the next request; the bridge samples them only once the acknowledge synchronizer has toggled"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+modes = ["func"]
+reason = "scan data enters the slices' chains only in shift mode, which times it; in func mode scan_en is held low"
