@@ -141,6 +141,10 @@ check-idle-ratio-cases:
 	  POWER_SDC=$(IDLE_CASE)/power_case.sdc POWER_SPEF=$(IDLE_CASE)/power_case.spef POWER_SCOPE=bench/dut \
 	  FULL_ACTIVITY=$(IDLE_CASE)/activity.vcd IDLE_ACTIVITY=$(IDLE_CASE)/activity.vcd $(CHECK_STA) scripts/idle_ratio.tcl,\
 	  "ratio 100.0%.*FAIL")
+	$(call expect_fail,idle_ratio_no_parasitics,POWER_NETLISTS=$(IDLE_CASE)/power_case.v POWER_TOP=power_case \
+	  POWER_SDC=$(IDLE_CASE)/power_case.sdc POWER_SPEF=$(CHECK_CASES)/idle_ratio_no_parasitics/clock_only.spef \
+	  POWER_SCOPE=bench/dut FULL_ACTIVITY=$(IDLE_CASE)/activity.vcd IDLE_ACTIVITY=$(IDLE_CASE)/activity.vcd \
+	  $(CHECK_STA) scripts/idle_ratio.tcl,"FAIL .more than 0 of [0-9]+ nets have loads and no parasitics")
 
 # flat timing of the block at each corner and mode, every run printed before the verdict
 check-flat-timing:

@@ -48,6 +48,40 @@ foreach parasitics $::env(POWER_SPEF) {
   }
 }
 
+# Every loaded net must have parasitics: a SPEF whose names miss the netlist only warns, and the
+# power then comes from pin loads alone.
+set annotation $work/annotation.txt
+report_parasitic_annotation -report_unannotated > $annotation
+set file [open $annotation]
+set listing 0
+set missing 0
+set examples {}
+set nets [llength [get_nets -hierarchical *]]
+set allowed [expr {min(10, int(0.01 * $nets))}]
+foreach line [split [read $file] \n] {
+  if {[regexp {^Found \d+ (partially )?unannotated} $line -> partial]} {
+    set listing [expr {$partial eq ""}]
+    continue
+  }
+  set name [string trim $line]
+  if {!$listing || $name eq "" || $missing > $allowed} {
+    continue
+  }
+  set net [get_nets -quiet $name]
+  if {$net eq "" || [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0} {
+    continue
+  }
+  incr missing
+  if {[llength $examples] < 3} {
+    lappend examples $name
+  }
+}
+close $file
+if {$missing > $allowed} {
+  fail "more than $allowed of $nets nets have loads and no parasitics, such as $examples"
+}
+puts "idle_ratio: $missing loaded nets without parasitics $examples"
+
 # standard-cell power is the total less macros and pads
 proc cell_power {activity name} {
   global work
