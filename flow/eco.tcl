@@ -1,0 +1,175 @@
+source flow/open.tcl
+source flow/routing.tcl
+open_corners 5_2_route
+set_dont_use $dont_use
+set block [ord::get_db_block]
+
+proc read_parasitics {spef} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+}
+read_parasitics $build/5_2_route.spef
+
+set_routing_layers -signal M2-$max_routing_layer -clock $clock_route_bottom-$max_routing_layer
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Hold is repaired on extracted parasitics at both corners. Sign-off read the routed slice's worst
+# hold endpoint 6.5 ps below the flow, and flat timing at the top reads block hold about 5 ps worse
+# again, so the margin covers both.
+set eco_hold_margin 15
+
+# Master, location and connections of every cell, to find what a round changed.
+proc placement_snapshot {} {
+  set snapshot [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set connections {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        lappend connections [[$iterm getMTerm] getName] [$net getName]
+      }
+    }
+    dict set snapshot [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] $connections]
+  }
+  return $snapshot
+}
+
+# new and resized cells
+proc changed_cells {snapshot} {
+  set changed {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $snapshot $name] || [lindex [dict get $snapshot $name] 0] ne [[$inst getMaster] getName]} {
+      lappend changed $inst
+    }
+  }
+  return $changed
+}
+
+# nets whose pins were added, removed or moved since the snapshot
+proc touched_nets {snapshot} {
+  set block [ord::get_db_block]
+  set names [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        lappend now [[$iterm getMTerm] getName] [$net getName]
+      }
+    }
+    if {[dict exists $snapshot $name]} {
+      lassign [dict get $snapshot $name] master location before
+      if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation] && $before eq $now} {
+        continue
+      }
+      foreach {term net} $before {
+        dict set names $net 1
+      }
+    }
+    foreach {term net} $now {
+      dict set names $net 1
+    }
+  }
+  foreach inst_name [dict keys $snapshot] {
+    if {[$block findInst $inst_name] eq "NULL"} {
+      foreach {term net} [lindex [dict get $snapshot $inst_name] 2] {
+        dict set names $net 1
+      }
+    }
+  }
+  set nets {}
+  foreach name [dict keys $names] {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+# Only new and resized cells may move: the rest are locked while the placer legalizes.
+proc legalize_changes {snapshot} {
+  set changed [changed_cells $snapshot]
+  if {[llength $changed] == 0} {
+    return
+  }
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $changed $inst] < 0} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+set eco_round 0
+set router_violations 0
+
+# Reroute what a round touched and read fresh parasitics. Touched nets lose their detailed wires,
+# so the router rebuilds them on the incremental guides.
+proc route_changes {snapshot} {
+  global build eco_round router_violations
+  set nets [touched_nets $snapshot]
+  puts "eco round $eco_round: [llength [changed_cells $snapshot]] new or resized cells, [llength $nets] nets to reroute"
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental -congestion_report_file $build/5_3_eco_congestion_$eco_round.rpt
+  if {[llength $nets] == 0} {
+    return
+  }
+
+  detailed_route -output_drc $build/5_3_eco_drc_$eco_round.rpt -droute_end_iter 64 -verbose 1
+  set router_violations [drt::detailed_route_num_drvs]
+  if {$router_violations > 0} {
+    error "detailed routing of round $eco_round ends with $router_violations violations"
+  }
+
+  # extraction annotates only the first corner, so it goes through SPEF to both
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+  write_spef $build/5_3_eco.spef
+  read_parasitics $build/5_3_eco.spef
+  incr eco_round
+}
+
+# level clock-tree fixes
+if {[llength [info procs level_clock_fixes]]} {
+  set snapshot [placement_snapshot]
+  global_route -start_incremental
+  level_clock_fixes
+  legalize_changes $snapshot
+  route_changes $snapshot
+}
+
+# slew and capacitance, then hold
+set snapshot [placement_snapshot]
+global_route -start_incremental
+repair_design
+repair_timing -hold -hold_margin $eco_hold_margin
+legalize_changes $snapshot
+route_changes $snapshot
+
+global_connect
+check_placement
+save_checkpoint 5_3_eco
+
+set report_stage 5_3_eco
+source flow/report.tcl
+set file [open $report a]
+puts $file "router violations: $router_violations"
+close $file
+report_corners $report
+report_clock_skew >> $report
