@@ -16,7 +16,7 @@ KIT_FILES := $(KIT_LIBS) $(wildcard $(PLATFORM)/lib/NLDM/asap7sc7p5t_SEQ_*VT_*_n
 
 # inputs of every OpenROAD stage of a level
 COMMON_wacc_slice := flow/platform.tcl flow/open.tcl flow/wacc_slice.tcl constraints/wacc_slice.sdc flow/wacc_slice_budgets.tcl
-COMMON_wacc := flow/platform.tcl flow/open.tcl flow/wacc.tcl constraints/wacc.sdc
+COMMON_wacc := flow/platform.tcl flow/open.tcl flow/wacc.tcl constraints/wacc.sdc flow/wacc_clock.tcl
 
 # clock-tree script of each level
 CTS_SCRIPT_wacc_slice := flow/cts.tcl
@@ -106,7 +106,7 @@ ROUTE_THREADS := 8
 ROUTE_OPENROAD := THREADS=$(ROUTE_THREADS) openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS)
 KIT_GDS := $(foreach vt,L R SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(PLATFORM)/KLayout/asap7.lyt
 
-.PHONY: route final gds views-final route-wacc_slice final-wacc_slice gds-wacc_slice route-wacc final-wacc gds-wacc
+.PHONY: route final gds views-final route-wacc_slice eco-wacc_slice final-wacc_slice gds-wacc_slice route-wacc eco-wacc final-wacc gds-wacc
 
 # global-routing scripts of each level, the last one run
 GRT_SCRIPTS_wacc_slice := flow/global_route.tcl
@@ -116,18 +116,25 @@ GRT_SCRIPTS_wacc := flow/global_route.tcl flow/wacc_global_route.tcl
 FINISH_SCRIPTS_wacc_slice := flow/finish.tcl
 FINISH_SCRIPTS_wacc := flow/finish.tcl flow/wacc_finish.tcl
 
+# scripts of the routed database's fix stage of each level, the last one run
+ECO_SCRIPTS_wacc_slice := flow/eco.tcl flow/wacc_slice_eco.tcl
+ECO_SCRIPTS_wacc := flow/eco.tcl
 # route_level(level, extra inputs, extra GDS)
 define route_level
 $(eval $(call stage,$(1),5_1_grt,5_1_grt.odb,build/$(1)/4_cts.odb $(GRT_SCRIPTS_$(1)) flow/routing.tcl flow/report.tcl $(COMMON_$(1)) $(2),\
   $(ROUTE_OPENROAD) $(lastword $(GRT_SCRIPTS_$(1)))))
 $(eval $(call stage,$(1),5_2_route,5_2_route.odb,build/$(1)/5_1_grt.odb flow/detail_route.tcl flow/routing.tcl flow/report.tcl flow/picture.py $(COMMON_$(1)) $(2),\
   $(ROUTE_OPENROAD) flow/detail_route.tcl && $(PYTHON_EXE) flow/picture.py build/$(1)/5_2_route_boxes.txt build/$(1)/5_2_route.png))
-$(eval $(call stage,$(1),6_final,final.odb,build/$(1)/5_2_route.odb $(FINISH_SCRIPTS_$(1)) flow/routing.tcl $(COMMON_$(1)) $(2),\
+build/$(1)/5_2_route.spef: build/$(1)/5_2_route.odb ;
+$(eval $(call stage,$(1),5_3_eco,5_3_eco.odb,build/$(1)/5_2_route.odb build/$(1)/5_2_route.spef $(ECO_SCRIPTS_$(1)) flow/routing.tcl flow/report.tcl $(COMMON_$(1)) $(2),\
+  $(ROUTE_OPENROAD) $(lastword $(ECO_SCRIPTS_$(1)))))
+$(eval $(call stage,$(1),6_final,final.odb,build/$(1)/5_3_eco.odb $(FINISH_SCRIPTS_$(1)) flow/routing.tcl $(COMMON_$(1)) $(2),\
   $(ROUTE_OPENROAD) $(lastword $(FINISH_SCRIPTS_$(1)))))
 $(eval $(call stage,$(1),6_gds,final.gds,build/$(1)/final.odb build/$(1)/final.def flow/gds.py $(KIT_GDS) $(3),\
   $(PYTHON_EXE) flow/gds.py $(1)))
 build/$(1)/final.def build/$(1)/final.v build/$(1)/final.spef: build/$(1)/final.odb ;
 route-$(1): build/$(1)/5_2_route.odb
+eco-$(1): build/$(1)/5_3_eco.odb
 final-$(1): build/$(1)/final.odb
 gds-$(1): build/$(1)/final.gds
 endef

@@ -1,6 +1,6 @@
 source flow/open.tcl
 source flow/routing.tcl
-open_corners 5_2_route
+open_corners 5_3_eco
 set block [ord::get_db_block]
 
 proc count_markers {report} {

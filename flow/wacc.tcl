@@ -40,6 +40,11 @@ set upper_strap_width 0.544
 set upper_strap_spacing 0.096
 set upper_strap_pitch 10.8
 set upper_strap_offset 5.4
+set m6_strap_width 0.544
+set m7_strap_pitch 5.4
+set m7_strap_offset 2.7
+set slice_grid_halo 0.5
+set tile_strap_pitch 2.7
 
 # placement
 set place_density 0.60

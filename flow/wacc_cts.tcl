@@ -1,29 +1,10 @@
 source flow/open.tcl
 open_checkpoint 3_3_place_dp
 set_dont_use $dont_use
+source flow/wacc_clock.tcl
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-
-proc microns {value} {
-  global units
-  return [expr {round($value * $units)}]
-}
-
-proc rise_arrival {iterm} {
-  set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
-  return [expr {[$path arrival] * 1e12}]
-}
-
-proc mean_arrival {iterms} {
-  report_wns > /dev/null
-  set sum 0.0
-  foreach iterm $iterms {
-    set sum [expr {$sum + [rise_arrival $iterm]}]
-  }
-  return [expr {$sum / [llength $iterms]}]
-}
 
 # register clock pins of a net, gates and macros left out
 proc register_loads {net} {
@@ -38,37 +19,12 @@ proc register_loads {net} {
   return $loads
 }
 
-# one name at a time, since get_pins given a list of escaped names finds only some of them
-proc pin_names {iterms} {
-  set pins {}
-  foreach iterm $iterms {
-    lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-  }
-  return $pins
+proc microns {value} {
+  global units
+  return [expr {round($value * $units)}]
 }
 
-# insert_buffer numbers the names that it is given, so the new buffer is found as the new driver
-proc insert_clock_buffer {cell net iterms location name} {
-  insert_buffer -buffer_cell $cell -net $net -load_pins [pin_names $iterms] -location $location \
-    -buffer_name $name -net_name $name
-  set output [[lindex $iterms 0] getNet]
-  $output setSigType CLOCK
-  foreach iterm [$output getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-}
-
-# slice insertion delay, from the slow view of the hardened slice
-set view [string map {CORNER slow} [lindex $level_views 1]]
-set channel [open $view]
-set text [read $channel]
-close $channel
-if {![regexp {pin\("clk"\).*?max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> slice_insertion]
-    || $slice_insertion < 1.0} {
-  error "$view gives the slice clock pin no insertion delay: write the views from the slice's built tree"
-}
+set slice_insertion [slice_insertion_delay]
 puts [format "slice insertion delay %.1f ps" $slice_insertion]
 
 set gate_cell ICGx4_ASAP7_75t_R
@@ -95,9 +51,25 @@ foreach gate $gates {
 }
 
 # register groups of the tree, each behind a head buffer that the delay stages go ahead of
+# The ungated registers of the north strip, most of them the register file's at its west end, get
+# a group of their own. On one tree with the south strip they hung on a clone of its head without a
+# tree below it, and their 114 clock pins had 160 ps of slew once routed.
 set clock_net [$block findNet clk]
+set slice_box [[$block findInst u_slice_0] getBBox]
+set slice_midline [expr {([$slice_box yMin] + [$slice_box yMax]) / 2}]
+set south {}
+set north {}
+foreach iterm [register_loads $clock_net] {
+  lassign [[$iterm getInst] getLocation] x y
+  if {$y < $slice_midline} {
+    lappend south $iterm
+  } else {
+    lappend north $iterm
+  }
+}
 set groups [dict create]
-dict set groups ungated [list $clock_net [register_loads $clock_net]]
+dict set groups ungated [list $clock_net $south]
+dict set groups ungated_north [list $clock_net $north]
 for {set k 0} {$k < 4} {incr k} {
   set net [[[lindex $gates $k] findITerm GCLK] getNet]
   dict set groups column_$k [list $net [register_loads $net]]
@@ -124,7 +96,7 @@ set gate_pins {}
 foreach gate $gates {
   lappend gate_pins [$gate findITerm CLK]
 }
-set trunk_loads [concat $gate_pins [lindex [dict get $groups ungated] 1]]
+set trunk_loads [concat $gate_pins $south $north]
 set root [insert_clock_buffer $clock_buffer clk $trunk_loads [list $root_x $root_y] clock_root]
 set root_net [[$root findITerm Y] getNet]
 set next $root
@@ -161,6 +133,17 @@ dict for {group spec} $groups {
   if {$group eq "ungated"} {
     set net $root_net
     set location [list $root_x [expr {$root_y + 2.0}]]
+  } elseif {$group eq "ungated_north"} {
+    # at the middle of its registers, moved onto the north branch below
+    set net $root_net
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $loads {
+      lassign [$iterm getAvgXY] found x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set location [list [expr {$sum_x / [llength $loads] / $units}] [expr {$sum_y / [llength $loads] / $units}]]
   } else {
     set gate [lindex $gates [expr {$group eq "merge" ? 4 : [string range $group end end]}]]
     lassign [$gate getLocation] x y
@@ -168,6 +151,9 @@ dict for {group spec} $groups {
   }
   dict set heads $group [insert_clock_buffer $head_buffer [$net getName] $loads $location clock_head_$group]
 }
+set north_input [[dict get $heads ungated_north] findITerm A]
+$north_input disconnect
+$north_input connect [[[dict get $branch_buffers north] findITerm Y] getNet]
 detailed_placement
 
 # register trees below the heads, and the pclk tree
@@ -179,6 +165,42 @@ estimate_parasitics -placement
 clock_tree_synthesis -clk_nets $tree_nets -root_buf $clock_buffer -buf_list $clock_buffers \
   -sink_clustering_enable {*}$cts_options
 set_propagated_clock [all_clocks]
+
+# The builder leaves sinks far from its tree on a clone of the head, and a second run of the
+# builder in one session stops with CTS-0065. A clone that drives more than a cluster's worth of
+# registers gets leaf buffers for runs of 16 registers in x.
+foreach inst [$block getInsts] {
+  if {![string match clone_*_clock_head_* [$inst getName]]} {
+    continue
+  }
+  set net [[$inst findITerm Y] getNet]
+  set loads [register_loads $net]
+  if {[llength $loads] <= 16} {
+    continue
+  }
+  set placed {}
+  foreach iterm $loads {
+    lassign [$iterm getAvgXY] found x y
+    lappend placed [list $x $y $iterm]
+  }
+  set placed [lsort -real -index 0 $placed]
+  for {set first 0} {$first < [llength $placed]} {incr first 16} {
+    set run [lrange $placed $first [expr {$first + 15}]]
+    set sum_x 0.0
+    set sum_y 0.0
+    set iterms {}
+    foreach sink $run {
+      lassign $sink x y iterm
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      lappend iterms $iterm
+    }
+    set location [list [expr {$sum_x / [llength $run] / $units}] [expr {$sum_y / [llength $run] / $units}]]
+    insert_clock_buffer $clock_buffer [$net getName] $iterms $location clock_leaf
+  }
+  puts "[$inst getName]: [llength $loads] registers on [expr {([llength $loads] + 15) / 16}] leaf buffers"
+}
+detailed_placement
 
 # long wires to the heads' clones
 repair_clock_nets
@@ -239,34 +261,6 @@ foreach {branch indices} {west {0 1} east {2 3}} {
 }
 set target [expr {[mean_arrival $slice_pins] + $slice_insertion}]
 puts [format "slice clock pins at %.1f ps, registers wanted at %.1f ps" [mean_arrival $slice_pins] $target]
-
-# register clock pins below a buffer of the tree
-proc sinks_below {buffer} {
-  set sinks {}
-  set pending [list $buffer]
-  while {[llength $pending]} {
-    set inst [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    set loads {}
-    foreach output [$inst getITerms] {
-      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-        set loads [concat $loads [[$output getNet] getITerms]]
-      }
-    }
-    foreach iterm $loads {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set master [[$iterm getInst] getMaster]
-      if {[$master isSequential] || [$master isBlock]} {
-        lappend sinks $iterm
-      } else {
-        lappend pending [$iterm getInst]
-      }
-    }
-  }
-  return $sinks
-}
 
 # The tree builder clones a head that drives far-flung sinks. A clone may drive its few sinks
 # directly, 240 ps ahead of the head's own tree, so each buffer is padded to the target by the mean
