@@ -707,6 +707,14 @@ top's registers meet the slice registers at the same mean arrival. Each slice
 gate therefore sees its clock about 290 ps before that mean arrival, which is
 why the gate enables come from registers next to the gates.
 
+The register groups are the ungated registers of each strip, the P1 registers
+behind each slice gate and the registers behind the merge gate. Each group has
+a head buffer below which the tree builder makes its tree, and the head is
+padded with delay stages to the common arrival. Because leaf nets route on M2
+and M3 while the placement estimate takes clock wires on M5, the groups drifted
+up to 150 ps apart on global routing. The flow therefore pads the heads a
+second time on global-routing parasitics, before timing repair.
+
 Inside a slice the SRAM clock pins hang on their own branch about 50 ps ahead
 of the registers that drive them. The SRAMs' 50 ps hold is then met by skew
 rather than by delay cells, and the read capture gains the same 50 ps. The tile
@@ -816,6 +824,14 @@ rails and M5 straps over its whole area, which cross the macros' M4 supply bars.
 Its supply pins are its M5 straps. The top's grid runs M6 and M7 over the whole
 block and drops to the slices' M5 pins and its own M5 straps in the strips. The
 top's supply pins are its M7 straps.
+
+The top's straps are 0.544 um wide, at a pitch of 10.8 um on M6 and 5.4 um on
+M7. The sign-off drop analysis feeds each slice's current in at the slice's
+midline on each of its M5 pin straps, so one M6 pair straddles that line. The
+tile-buffer macros get M5 straps at 2.7 um over their M4 supply bars, and the
+grid keeps a 0.5 um halo round the slices so that the first row beyond each
+slice has its rail vias. The measured drops are in the run record *Top power
+grid and static IR drop*.
 
 The static drop limit of 3% per rail is split 1.5% to each level, about
 10.5 mV at TT (0.7 V), because the drops of the two levels add. Each
