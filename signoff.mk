@@ -45,7 +45,20 @@ signoff:
 	@printf "%-28s %8s  %-8s %s\n" step time exit verdict > $(SIGNOFF_SUMMARY)
 	$(call signoff_step,build,$(MAKE) --no-print-directory gds views-final)
 	$(call signoff_step,signoff-wacc_slice,signoff run signoff/wacc_slice.toml -j 8 --out $(SIGNOFF_DIR)/wacc_slice)
+	@$(MAKE) --no-print-directory -j 2 signoff-top signoff-checks
+	@failed=$$(awk 'NR > 1 && $$5 != 0' $(SIGNOFF_SUMMARY) | wc -l); \
+	printf "%-28s %6d s  %d of %d steps failed\n" total $$(( $$(date +%s) - $$(cat $(SIGNOFF_STEPS)/start) )) \
+	  $$failed $$(( $$(wc -l < $(SIGNOFF_SUMMARY)) - 1 )) | tee -a $(SIGNOFF_SUMMARY); \
+	test $$failed -eq 0
+
+# The top's sign-off and the project's own checks read the same finished databases and write to
+# folders of their own, so they run side by side once the slice's sign-off, which the top's reads,
+# has ended.
+.PHONY: signoff-top signoff-checks
+signoff-top:
 	$(call signoff_step,signoff-wacc,signoff run signoff/wacc.toml -j 8 --out $(SIGNOFF_DIR)/wacc)
+
+signoff-checks:
 	$(call signoff_step,check-scan-shift,$(SIGNOFF_MAKE) check-scan-shift)
 	$(call signoff_step,check-scan-shift-wacc_slice,$(SIGNOFF_MAKE) check-scan-shift-wacc_slice)
 	$(call signoff_step,check-four-state,$(SIGNOFF_MAKE) check-four-state)
@@ -56,7 +69,3 @@ signoff:
 	$(call signoff_step,activity,$(SIGNOFF_MAKE) activity)
 	$(call signoff_step,check-idle-ratio,$(SIGNOFF_MAKE) check-idle-ratio)
 	$(call signoff_step,check-flat-timing,$(SIGNOFF_MAKE) check-flat-timing)
-	@failed=$$(awk 'NR > 1 && $$5 != 0' $(SIGNOFF_SUMMARY) | wc -l); \
-	printf "%-28s %6d s  %d of %d steps failed\n" total $$(( $$(date +%s) - $$(cat $(SIGNOFF_STEPS)/start) )) \
-	  $$failed $$(( $$(wc -l < $(SIGNOFF_SUMMARY)) - 1 )) | tee -a $(SIGNOFF_SUMMARY); \
-	test $$failed -eq 0
