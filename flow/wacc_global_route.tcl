@@ -2,24 +2,21 @@ source flow/wacc_clock.tcl
 
 # Buffer removal in setup repair stopped the top's global routing twice with GRT-0228 (edge usage
 # past its limit) after the incremental reroute, so the top's setup repair keeps its buffers.
+# Inside the incremental reroute every inserted buffer runs the global router over the whole top
+# again. Hold repair, which inserts hundreds of buffers, ran for over an hour there, and slew repair
+# with a 35% margin had not ended after 20 minutes. The top leaves hold and the last slew misses to
+# the fix stage on the routed database, which works on extracted parasitics.
 rename repair_timing repair_timing_in_flow
 proc repair_timing {args} {
+  if {"-hold" in $args} {
+    puts "hold repair left to the fix stage at the top"
+    return
+  }
   if {"-setup" in $args} {
     lappend args -skip_buffer_removal
   }
   repair_timing_in_flow {*}$args
 }
-
-# The routed top had pins 10% past the slew limit after a 20% margin on global-routing parasitics.
-rename repair_design repair_design_in_flow
-proc repair_design {args} {
-  set index [lsearch $args -slew_margin]
-  if {$index >= 0} {
-    lset args [expr {$index + 1}] $::top_slew_margin
-  }
-  repair_design_in_flow {*}$args
-}
-set top_slew_margin 35
 
 # The tree was balanced on placement estimates, and global routing moved its register groups up to
 # 150 ps apart, since leaf nets route on M2 and M3 and the estimate took them on M5. Once electrical
