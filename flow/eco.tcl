@@ -137,10 +137,12 @@ proc route_changes {snapshot} {
     error "detailed routing of round $eco_round ends with $router_violations violations"
   }
 
-  # extraction annotates only the first corner, so it goes through SPEF to both
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
-  write_spef $build/5_3_eco.spef
+  # Extraction drops the router's patches (min-area and enclosure fixes) from the database that it
+  # reads, so the routed round is extracted from a copy in a session of its own.
+  write_db $build/5_3_eco_round$eco_round.odb
+  exec env EXTRACT_DB=$build/5_3_eco_round$eco_round.odb EXTRACT_SPEF=$build/5_3_eco.spef \
+    openroad -no_init -no_splash -exit -threads $::env(THREADS) flow/extract.tcl \
+    > $build/5_3_eco_extract_$eco_round.log 2>@ stderr
   read_parasitics $build/5_3_eco.spef
   incr eco_round
 }
