@@ -139,10 +139,11 @@ reviewed the same way.
      - Per-module Yosys cell count of each level at the first synthesis,
        and the sign-off placement check's ``placed_cells`` figure at each
        level after the clock tree.
-     - After routing the slice has 29,903 cells and the top 25,764, so
-       the block has 145,376, taps, fill and macros left out (slice-
-       route-4, top-route-1). Scan, hold buffers and repair added 42% to
-       the synthesized count.
+     - After the fix stages the slice has 30,087 cells and the top 35,786,
+       so the block has 156,134, taps, fill and macros left out
+       (slice-signoff-6, top-signoff-2). Scan, hold buffers and repair
+       added 52% to the synthesized count, 7,626 of them hold buffers at
+       the top.
    * - DR-8
      - The top's IR-drop check would leave out the current of the four
        slices. Each slice is a hardened block whose load must reach the
@@ -154,9 +155,11 @@ reviewed the same way.
        The top's run must show that load and fails where a macro has no
        power figure.
      - The top's sign-off IR-drop check (``ir``).
-     - The top's IR run carries the slices' full load and fails: 2.70% on
-       VDD and 5.82% on VSS against 1.5% (top-signoff-1). Its grid must
-       be strengthened.
+     - The top's IR run carries the slices' full load (each slice at its
+       own run's 69.8 mW, 350.4 mW in all) and passes with 1.21% on VDD
+       and 1.12% on VSS against 1.5% (top-signoff-2b), after the grid was
+       rebuilt. A run that could not find the slice's own run left the
+       slices out with a note (71.1 mW, top-signoff-2).
    * - DR-9
      - A broken row-pair sequence could leak tile-buffer reservations, so
        that issue stops for good after enough aborted final passes. A

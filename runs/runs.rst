@@ -239,8 +239,98 @@ Hold is at the same corner. A dash is a figure that the stage does not give.
      - lvs passes; drc see record
      - 69.6%
      - top_route.rst
+   * - slice-eco-2
+     - ``wacc_slice``
+     - fix stage on slice-route-4 (clock fixes, then hold), fill and GDS, run by hand in a folder of its own
+     - -1.0 (flow)
+     - -1
+     - +12.2 (FF)
+     - 0
+     - 0 (router), 267 checker markers before and after fill
+     - 54.9%
+     - slice_eco.rst
+   * - slice-signoff-5
+     - ``wacc_slice``
+     - full sign-off run on slice-eco-2, SIGNOFF PASS (28 checks)
+     - +6.7
+     - 0
+     - +10.1 (FF)
+     - 0
+     - drc and lvs pass
+     - 54.9%
+     - slice_eco.rst
+   * - top-ir-grid-2
+     - ``wacc``
+     - ``signoff run --only ir`` on top-route-1 with the new grid drawn over it
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - top_grid_ir.rst
+   * - top-grt-2
+     - ``wacc``
+     - global route with the groups padded again on its parasitics, setup repair
+     - -57.0
+     - -6,373
+     - -58.0 (SS), -49.8 (FF)
+     - 0
+     - -
+     - 69.7%
+     - top_route_2.rst
+   * - top-route-2
+     - ``wacc``
+     - detailed route
+     - -72.0
+     - -12,556
+     - -44.5 (SS), -49.4 (FF)
+     - 0
+     - 0 (router)
+     - 69.7%
+     - top_route_2.rst
+   * - top-eco-1
+     - ``wacc``
+     - fix stage on top-route-2 (slew, hold with 15 ps margin)
+     - -72.6
+     - -13,106
+     - +19.2 (SS), +8.0 (FF)
+     - 0
+     - 0 (router)
+     - 70.1%
+     - top_route_2.rst
+   * - slice-signoff-6
+     - ``wacc_slice``
+     - full sign-off run on slice-eco-2 in the slice's build folder, SIGNOFF PASS (28 checks)
+     - +6.7
+     - 0
+     - +10.1 (FF)
+     - 0
+     - drc and lvs pass
+     - 54.9%
+     - slice_eco.rst
+   * - top-signoff-2
+     - ``wacc``
+     - full sign-off run with ``--record`` on top-eco-1 with the slice of slice-eco-2, SIGNOFF FAIL (22 checks passed)
+     - -33.5
+     - -1,553
+     - -0.65 (FF, 2 endpoints)
+     - 0
+     - drc and lvs pass
+     - 70.1%
+     - top_route_2.rst
+   * - top-signoff-2b
+     - ``wacc``
+     - ``signoff run --only power,ir,levels --record`` after slice-signoff-6
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - top_route_2.rst
 
 The layout pictures are ``wacc_place.png`` (the block after detailed
 placement, slices as their abstracts), ``wacc_slice_cts.png`` (the slice
 after its clock tree), ``wacc_cts.png`` (the block after its clock tree), ``wacc_slice_route.png`` (the routed slice, slice-route-4) and
-``wacc_route.png`` (the routed block, top-route-1).
+``wacc_route.png`` (the routed block, top-route-2).

@@ -100,3 +100,28 @@ lane 3 bank 0 buffer lost 12 ps of lead to the wire from its new tap.
 Only the timing, clocks and electrical groups were run. Routing, antennas, DRC, LVS, equivalence and
 the other layout checks have not been run on the fixed database, and the stage has not been run
 through make or on the top.
+
+Full sign-off (slice-eco-2, slice-signoff-5)
+--------------------------------------------
+
+The first run of the stage through ``make signoff`` stopped at the fill check,
+because the stage saved its database after extraction had dropped the router's
+patches, and the sign-off routing check listed 16,595 M2 min-area markers. Each
+routed round is now extracted from a copy of the database in a session of its
+own (flow/extract.tcl). slice-eco-2 ran the stage with that change by hand on
+slice-route-4, on six threads in a folder of its own, then the finishing stage,
+GDS and the routed views. The second round inserted 33 hold buffers. The
+router's checker read 267 markers both before and after fill.
+
+``signoff run`` in full on that database (slice-signoff-5) ended
+``SIGNOFF PASS wacc_slice: 28 passed``::
+
+   slack setup/func/SS 0.006743 ns (at least 0), issue_slot[3] to g_lane[3].u_lane.index_s0[2]$_DFF_P_/D
+   slack hold/func/FF 0.010133 ns (at least 0), issue_data[240] to g_lane[4].u_lane.products_s0[24]$_DFF_P_/D
+   clocks port_skew/func/SS/clk 0.04509 ns (at most 0.05), g_lane[3].u_lane.products_s0[8]$_DFF_P_/CLK at 0.2937, mean 0.2486
+   clocks slew/func/TT 29.258 ps (at most 60)
+   ir drop/VDD 0.438 % (at most 1.5), 3.07 mV at clkbuf_2_1_0_clk (93.42, 56.43)
+
+The slice then has 30,087 placed cells and draws 69.8 mW at full load. The
+stage has not yet run through ``make`` in the build folder itself: slice-eco-2
+ran its scripts with six threads, where the Makefile gives the stage eight.

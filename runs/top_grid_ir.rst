@@ -53,3 +53,7 @@ The wide M6 pair took tracks that the strips' horizontal nets need, so the
 denser M7 (1.5% used by signals) replaced it. The drop in top-ir-grid-2 was
 read on the previous routing with the new grid drawn over it; the rebuilt top
 is judged again in its own sign-off run.
+
+On the rebuilt top (top-signoff-2b, 350.4 mW with the slices at their own
+run's 69.83 mW each) the drop is 1.21% on VDD (8.47 mV at u_slice_0) and
+1.12% on VSS (7.87 mV at u_slice_3).
