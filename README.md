@@ -29,8 +29,7 @@ slice-signoff-6). The top was placed, clocked and routed on the views of
 slice-route-4 (top-route-2, top-eco-1), and finished, streamed and signed off
 (top-signoff-2, with power, ir and levels run again as top-signoff-2b once the
 slice had been signed off in its own build folder) with the fixed slice's
-views and GDS. CI passed at commit
-9ecc83d.
+views and GDS. CI passed at commits 9ecc83d and 38e74eb.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -103,7 +102,7 @@ The test command is `make ci`. It runs the bench, coverage and the mutants
 through `signoff`, both levels through detailed placement (the top on the
 slice's early views), `signoff run --early` on both levels, and the project's
 own checks with their bad inputs. It took 13 to 17 minutes on 15 cores, the
-last time 15 min 32 s at commit 9ecc83d while other runs shared the machine.
+last time 16 min 29 s at commit 38e74eb while other runs shared the machine.
 
 | target | what it builds |
 |---|---|
