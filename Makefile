@@ -117,8 +117,8 @@ FINISH_SCRIPTS_wacc_slice := flow/finish.tcl
 FINISH_SCRIPTS_wacc := flow/finish.tcl flow/wacc_finish.tcl
 
 # scripts of the routed database's fix stage of each level, the last one run
-ECO_SCRIPTS_wacc_slice := flow/eco.tcl flow/extract.tcl flow/wacc_slice_eco.tcl
-ECO_SCRIPTS_wacc := flow/extract.tcl flow/eco.tcl
+ECO_SCRIPTS_wacc_slice := flow/eco.tcl flow/extract.tcl flow/clock_eco.tcl flow/wacc_slice_eco.tcl
+ECO_SCRIPTS_wacc := flow/eco.tcl flow/extract.tcl flow/clock_eco.tcl flow/wacc_eco.tcl
 # route_level(level, extra inputs, extra GDS)
 define route_level
 $(eval $(call stage,$(1),5_1_grt,5_1_grt.odb,build/$(1)/4_cts.odb $(GRT_SCRIPTS_$(1)) flow/routing.tcl flow/report.tcl $(COMMON_$(1)) $(2),\

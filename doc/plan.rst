@@ -922,7 +922,7 @@ The ten runs are selected with ``+test=NAME``.
      - Hold-off 0, 16 and 255 with gaps on both sides of gate closure,
        gating off, a layer that ends with the tile port blocked past the
        hold-off, STATUS read across the last tiles of a slot, and
-       ``scan_en`` and ``test_mode`` raised while idle. In the final
+       ``test_mode`` raised while idle. In the final
        revision also bias writes after the gates have closed.
    * - ``apb``
      - Reset values, fields and byte lanes, read-only and unmapped offsets,

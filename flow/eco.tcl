@@ -156,13 +156,24 @@ if {[llength [info procs level_clock_fixes]]} {
   route_changes $snapshot
 }
 
-# slew and capacitance, then hold
-set snapshot [placement_snapshot]
-global_route -start_incremental
-repair_design
-repair_timing -hold -hold_margin $eco_hold_margin
-legalize_changes $snapshot
-route_changes $snapshot
+# slew and capacitance, then setup where the level asks for it, then hold
+if {![info exists eco_repair_rounds]} {
+  set eco_repair_rounds 1
+}
+if {![info exists eco_setup_repair]} {
+  set eco_setup_repair 0
+}
+for {set round 0} {$round < $eco_repair_rounds} {incr round} {
+  set snapshot [placement_snapshot]
+  global_route -start_incremental
+  repair_design
+  if {$eco_setup_repair} {
+    repair_timing -setup -skip_buffer_removal
+  }
+  repair_timing -hold -hold_margin $eco_hold_margin
+  legalize_changes $snapshot
+  route_changes $snapshot
+}
 
 global_connect
 check_placement

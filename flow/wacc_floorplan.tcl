@@ -123,9 +123,14 @@ for {set k 0} {$k < 4} {incr k} {
   }
 }
 
-# tiles centred on the north edge, in bit order
-set tile_pins [list tile_valid tile_ready tile_group_end]
+# tiles centred on the north edge, in bit order with the handshake in the middle
+# tile_ready selects every output register within one cycle, so it enters at the middle of the
+# 200 um row of data pins: from its end, its fan-out tree took 380 ps of a 500 ps budget.
+set tile_pins {}
 for {set bit 0} {$bit < 512} {incr bit} {
+  if {$bit == 256} {
+    lappend tile_pins tile_valid tile_ready tile_group_end
+  }
   lappend tile_pins "tile_data\[$bit\]"
 }
 edge_pins $tile_pins top [expr {$core_middle - 100.0}] [expr {$core_middle + 100.0}]

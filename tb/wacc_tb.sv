@@ -1262,13 +1262,10 @@ module wacc_tb;
       set_ctrl(1, 0);
 `endif
 
-      // scan enable and test mode raised while idle change nothing
+      // test mode raised while idle changes nothing
+      // scan_en stays low: with it high, every clock edge shifts the scan chains of the netlists
       set_ctrl(1, 4);
-      wait_clk(20);
-      scan_en = 1;
-      wait_clk(20);
-      scan_en = 0;
-      wait_clk(5);
+      wait_clk(45);
       test_mode = 1;
       wait_clk(20);
       test_mode = 0;
