@@ -689,7 +689,9 @@ middle.
 The north strip holds the eight buffer macros in one row at its middle with
 their pins toward the merge, the merge and M1 below them, the output queue along
 the north edge under the centred tile pins, and the APB bridge and registers at
-the west end. At the cut beside the merge the strip carries the 1,024 result
+the west end. The tile pins run in bit order, with ``tile_valid``,
+``tile_ready`` and ``tile_group_end`` between data bits 255 and 256 at the
+middle of the 200 um row. At the cut beside the merge the strip carries the 1,024 result
 wires of the two nearer slices. Over its 55 um height M4 offers about 1,150
 horizontal tracks and M6 about 860, of which the power grid takes about a
 fifth. The buses therefore use about 55% of the tracks there, and they can also
