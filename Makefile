@@ -110,7 +110,7 @@ KIT_GDS := $(foreach vt,L R SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 # global-routing scripts of each level, the last one run
 GRT_SCRIPTS_wacc_slice := flow/global_route.tcl
-GRT_SCRIPTS_wacc := flow/global_route.tcl flow/wacc_global_route.tcl
+GRT_SCRIPTS_wacc := flow/global_route.tcl flow/clock_eco.tcl flow/wacc_clock_fixes.tcl flow/wacc_global_route.tcl
 
 # finishing scripts of each level, the last one run
 FINISH_SCRIPTS_wacc_slice := flow/finish.tcl
@@ -118,7 +118,7 @@ FINISH_SCRIPTS_wacc := flow/finish.tcl flow/wacc_finish.tcl
 
 # scripts of the routed database's fix stage of each level, the last one run
 ECO_SCRIPTS_wacc_slice := flow/eco.tcl flow/extract.tcl flow/clock_eco.tcl flow/wacc_slice_eco.tcl
-ECO_SCRIPTS_wacc := flow/eco.tcl flow/extract.tcl flow/clock_eco.tcl flow/wacc_eco.tcl
+ECO_SCRIPTS_wacc := flow/eco.tcl flow/extract.tcl flow/clock_eco.tcl flow/wacc_clock_fixes.tcl flow/wacc_eco.tcl
 # route_level(level, extra inputs, extra GDS)
 define route_level
 $(eval $(call stage,$(1),5_1_grt,5_1_grt.odb,build/$(1)/4_cts.odb $(GRT_SCRIPTS_$(1)) flow/routing.tcl flow/report.tcl $(COMMON_$(1)) $(2),\

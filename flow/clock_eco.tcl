@@ -92,6 +92,9 @@ proc add_clock_buffer {source location sinks {master ""}} {
   }
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
+  while {[$block findInst clock_eco_$eco_buffer_index] ne "NULL"} {
+    incr eco_buffer_index
+  }
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] clock_eco_$eco_buffer_index]
   set net [odb::dbNet_create $block clock_eco_${eco_buffer_index}_net]
   $net setSigType CLOCK

@@ -1,4 +1,5 @@
 source flow/wacc_clock.tcl
+source flow/wacc_clock_fixes.tcl
 
 # Buffer removal in setup repair stopped the top's global routing twice with GRT-0228 (edge usage
 # past its limit) after the incremental reroute, so the top's setup repair keeps its buffers.
@@ -97,6 +98,17 @@ proc balance_clock_tree {pass} {
   estimate_parasitics -global_routing
 }
 
+# Port inputs count from the registers' mean clock arrival. The merge group's tree put the output
+# queue's leaves 175 ps before it at global routing, which left tile_ready 160 ps short, so early
+# port registers move to later taps before timing repair.
+proc retap_early_port_registers {} {
+  global_route_in_flow -start_incremental
+  delay_early_port_registers [clock_taps]
+  detailed_placement
+  global_route_in_flow -end_incremental
+  estimate_parasitics -global_routing
+}
+
 set electrical_repair_routed 0
 rename global_route global_route_in_flow
 proc global_route {args} {
@@ -105,6 +117,7 @@ proc global_route {args} {
     set ::electrical_repair_routed 1
     balance_clock_tree 1
     balance_clock_tree 2
+    retap_early_port_registers
   }
 }
 

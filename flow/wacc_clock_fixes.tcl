@@ -1,0 +1,197 @@
+set eco_clock_buffer BUFx4f_ASAP7_75t_L
+set port_registers_skipped {apb_* pclk presetn rst_n}
+source flow/clock_eco.tcl
+source flow/wacc_clock.tcl
+
+# Buffers go in through the resizer, which keeps the global router's parasitics in step: a buffer
+# made in the database alone stopped timing repair at global routing with EST-0104.
+set clock_fix_index 0
+proc add_tap_buffer {cell net iterms location} {
+  global clock_fix_index
+  set block [ord::get_db_block]
+  while {[$block findInst clock_fix_$clock_fix_index] ne "NULL"} {
+    incr clock_fix_index
+  }
+  set name clock_fix_$clock_fix_index
+  insert_buffer -buffer_cell $cell -net [$net getName] -load_pins [pin_names $iterms] -location $location \
+    -buffer_name $name -net_name ${name}_net -load_pins_on_diff_nets
+  set output [[lindex $iterms 0] getNet]
+  $output setSigType CLOCK
+  return [[net_driver $output] getInst]
+}
+
+# port registers, against the specification's 50 ps
+set port_skew_allowed 35
+set port_buffer_delay 25
+set port_tap_reach 40
+set port_pad_offset 10
+set port_pad_step 17.0
+
+# Leaf nets are routed on M2 and M3, which the tile buffer's macros block. A leaf whose sinks lie
+# on both sides of a macro column was routed round it, to 137 ps of clock slew at TT.
+set leaf_slew_allowed 45
+
+# The clock gate, or the root, that a clock net hangs below. A register may only move to a tap of
+# its own gate's tree.
+proc clock_domain {net} {
+  global clock_domains
+  set name [$net getName]
+  if {[info exists clock_domains($name)]} {
+    return $clock_domains($name)
+  }
+  set driver [net_driver $net]
+  if {$driver eq "NULL"} {
+    set domain root
+  } else {
+    set inst [$driver getInst]
+    set input [$inst findITerm A]
+    if {[string match ICG* [[$inst getMaster] getName]] || $input eq "NULL" || [$input getNet] eq "NULL"} {
+      set domain [$inst getName]
+    } else {
+      set domain [clock_domain [$input getNet]]
+    }
+  }
+  set clock_domains($name) $domain
+  return $domain
+}
+
+# Early port registers move to a buffer of their own, fed from the tree near them at an arrival
+# that brings them within the allowed skew of the port registers' mean.
+proc delay_early_port_registers {taps} {
+  global port_skew_allowed port_buffer_delay port_tap_reach port_pad_offset eco_clock_buffer
+  set registers {}
+  set arrivals [dict create]
+  set sum 0.0
+  foreach inst [port_registers] {
+    set iterm [$inst findITerm CLK]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set arrival [clock_arrival [iterm_pin $iterm]]
+    if {$arrival eq ""} {
+      continue
+    }
+    lappend registers $inst
+    dict set arrivals [$inst getName] $arrival
+    set sum [expr {$sum + $arrival}]
+  }
+  set mean [expr {$sum / [llength $registers]}]
+  puts [format "%d port registers, mean clock arrival %.1f ps" [llength $registers] $mean]
+
+  set early [dict create]
+  foreach inst $registers {
+    if {[dict get $arrivals [$inst getName]] < $mean - $port_skew_allowed} {
+      set iterm [$inst findITerm CLK]
+      dict lappend early [[$iterm getNet] getName] $iterm
+    }
+  }
+  # a tap serves one group, so that its own sinks keep their arrival
+  set used {}
+  set wanted [expr {$mean - $port_buffer_delay}]
+  dict for {net_name sinks} $early {
+    set location [centroid $sinks]
+    set domain [clock_domain [[lindex $sinks 0] getNet]]
+    set own_taps [lmap tap $taps { expr {[clock_domain [lindex $tap 1]] eq $domain ? $tap : [continue]} }]
+    set tap [best_tap $own_taps $location $wanted $port_tap_reach [concat [list $net_name] $used [dict keys $early]]]
+    if {$tap eq "" || abs([lindex $tap 2] - $wanted) > $port_skew_allowed / 2.0} {
+      set sum 0.0
+      foreach iterm $sinks {
+        set sum [expr {$sum + [dict get $arrivals [[$iterm getInst] getName]]}]
+      }
+      set leaf [[net_driver [[lindex $sinks 0] getNet]] getInst]
+      if {[$leaf findITerm A] eq "NULL"} {
+        puts "no tap near $net_name for its [llength $sinks] early port registers, and no buffer to pad"
+        continue
+      }
+      pad_leaf $leaf [expr {$mean - $port_pad_offset - $sum / [llength $sinks]}]
+      continue
+    }
+    lassign $tap tap_location source arrival
+    lappend used [$source getName]
+    set buffer [add_tap_buffer $eco_clock_buffer $source $sinks $location]
+    puts [format "%d early port registers of %s below %s move to %s on %s (tap at %.1f ps)" \
+      [llength $sinks] $net_name $domain [$buffer getName] [$source getName] $arrival]
+  }
+}
+
+# Where no tap of its own tree lies near, the leaf buffer gets delay stages ahead of it.
+proc pad_leaf {leaf delay} {
+  global port_pad_step eco_clock_buffer
+  set count [expr {round($delay / $port_pad_step)}]
+  set input [$leaf findITerm A]
+  set location [iterm_location $input]
+  for {set i 0} {$i < $count} {incr i} {
+    add_tap_buffer $eco_clock_buffer [$input getNet] [list $input] $location
+  }
+  puts [format "%s gets %d delay stages for %.1f ps" [$leaf getName] $count $delay]
+}
+
+# the register sinks of a leaf buffer's net, or nothing where it drives anything else
+proc leaf_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {![[[$iterm getInst] getMaster] isSequential] || [[$iterm getMTerm] getName] ne "CLK"} {
+      return {}
+    }
+    lappend sinks $iterm
+  }
+  return $sinks
+}
+
+# A leaf with a slow sink is cut at the widest gap between its sinks, along x or y. The part away
+# from the buffer gets a copy of the buffer at its centroid, on the same input net.
+proc split_slow_leaves {} {
+  global leaf_slew_allowed
+  set block [ord::get_db_block]
+  set leaves {}
+  foreach inst [$block getInsts] {
+    set output [$inst findITerm Y]
+    if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} {
+      continue
+    }
+    set sinks [leaf_sinks [$output getNet]]
+    if {[llength $sinks] < 2} {
+      continue
+    }
+    set worst 0.0
+    foreach iterm $sinks {
+      set worst [expr {max($worst, [get_property [get_pins [iterm_pin $iterm]] slew_max_rise])}]
+    }
+    if {$worst > $leaf_slew_allowed} {
+      lappend leaves [list $inst $sinks $worst]
+    }
+  }
+
+  foreach leaf $leaves {
+    lassign $leaf inst sinks worst
+    set best_gap 0.0
+    foreach axis {0 1} {
+      set ordered [lsort -real -index $axis [lmap iterm $sinks { concat [iterm_location $iterm] $iterm }]]
+      for {set k 1} {$k < [llength $ordered]} {incr k} {
+        set gap [expr {[lindex $ordered $k $axis] - [lindex $ordered [expr {$k - 1}] $axis]}]
+        if {$gap > $best_gap} {
+          set best_gap $gap
+          set low [lmap entry [lrange $ordered 0 [expr {$k - 1}]] { lindex $entry 2 }]
+          set high [lmap entry [lrange $ordered $k end] { lindex $entry 2 }]
+        }
+      }
+    }
+    if {$best_gap < 2.0} {
+      puts [format "%s: sink slew %.1f ps, with no gap between its sinks" [$inst getName] $worst]
+      continue
+    }
+    set driver [iterm_location [$inst findITerm Y]]
+    if {[distance [centroid $low] $driver] > [distance [centroid $high] $driver]} {
+      set far $low
+    } else {
+      set far $high
+    }
+    set source [[$inst findITerm A] getNet]
+    set buffer [add_tap_buffer [[$inst getMaster] getName] $source $far [centroid $far]]
+    puts [format "%s: sink slew %.1f ps, %d of its %d sinks past a gap of %.1f um move to %s" \
+      [$inst getName] $worst [llength $far] [llength $sinks] $best_gap [$buffer getName]]
+  }
+}
