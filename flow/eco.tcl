@@ -111,6 +111,51 @@ proc legalize_changes {snapshot} {
   }
 }
 
+# Nets of the cells beside a changed cell. A new buffer among the registers left a neighbour's pin
+# with no access point (DRT-1231) while its net kept its wires, so a level may reroute these too.
+if {![info exists eco_reroute_neighbours]} {
+  set eco_reroute_neighbours 0
+}
+proc neighbour_nets {cells reach} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set bin [expr {5 * $units}]
+  set margin [expr {round($reach * $units)}]
+  set bins [dict create]
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    dict lappend bins [expr {[$box xMin] / $bin}],[expr {[$box yMin] / $bin}] $inst
+  }
+  set nets [dict create]
+  foreach cell $cells {
+    set box [$cell getBBox]
+    set x0 [expr {[$box xMin] - $margin}]
+    set y0 [expr {[$box yMin] - $margin}]
+    set x1 [expr {[$box xMax] + $margin}]
+    set y1 [expr {[$box yMax] + $margin}]
+    for {set bx [expr {$x0 / $bin - 1}]} {$bx <= $x1 / $bin} {incr bx} {
+      for {set by [expr {$y0 / $bin - 1}]} {$by <= $y1 / $bin} {incr by} {
+        if {![dict exists $bins $bx,$by]} {
+          continue
+        }
+        foreach inst [dict get $bins $bx,$by] {
+          set other [$inst getBBox]
+          if {[$other xMax] < $x0 || [$other xMin] > $x1 || [$other yMax] < $y0 || [$other yMin] > $y1} {
+            continue
+          }
+          foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+              dict set nets [$net getName] $net
+            }
+          }
+        }
+      }
+    }
+  }
+  return [dict values $nets]
+}
+
 set eco_round 0
 set router_violations 0
 
@@ -120,6 +165,10 @@ proc route_changes {snapshot} {
   global build eco_round router_violations
   set nets [touched_nets $snapshot]
   puts "eco round $eco_round: [llength [changed_cells $snapshot]] new or resized cells, [llength $nets] nets to reroute"
+  if {$::eco_reroute_neighbours && [llength $nets]} {
+    set nets [lsort -unique [concat $nets [neighbour_nets [changed_cells $snapshot] 0.5]]]
+    puts "eco round $eco_round: [llength $nets] nets to reroute with the changed cells' neighbours"
+  }
   foreach net $nets {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -131,7 +180,23 @@ proc route_changes {snapshot} {
     return
   }
 
-  detailed_route -output_drc $build/5_3_eco_drc_$eco_round.rpt -droute_end_iter 64 -verbose 1
+  # once more after a pin without access, with the nets of every cell within 3 um of a changed one
+  if {[catch {detailed_route -output_drc $build/5_3_eco_drc_$eco_round.rpt -droute_end_iter 64 -verbose 1} message]} {
+    if {!$::eco_reroute_neighbours || ![string match *DRT-1231* $message]} {
+      error $message
+    }
+    set wider [neighbour_nets [changed_cells $snapshot] 3.0]
+    puts "eco round $eco_round: $message, rerouting the [llength $wider] nets within 3 um of the changed cells"
+    global_route -start_incremental
+    foreach net $wider {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $build/5_3_eco_drc_$eco_round.rpt -droute_end_iter 64 -verbose 1
+  }
   set router_violations [drt::detailed_route_num_drvs]
   if {$router_violations > 0} {
     error "detailed routing of round $eco_round ends with $router_violations violations"
@@ -147,8 +212,11 @@ proc route_changes {snapshot} {
   incr eco_round
 }
 
-# level clock-tree fixes
-if {[llength [info procs level_clock_fixes]]} {
+# level clock-tree fixes, in a round of their own unless the level takes them with the first repair
+if {![info exists eco_clock_fixes_with_repair]} {
+  set eco_clock_fixes_with_repair 0
+}
+if {[llength [info procs level_clock_fixes]] && !$eco_clock_fixes_with_repair} {
   set snapshot [placement_snapshot]
   global_route -start_incremental
   level_clock_fixes
@@ -166,6 +234,9 @@ if {![info exists eco_setup_repair]} {
 for {set round 0} {$round < $eco_repair_rounds} {incr round} {
   set snapshot [placement_snapshot]
   global_route -start_incremental
+  if {$round == 0 && $eco_clock_fixes_with_repair} {
+    level_clock_fixes
+  }
   repair_design
   if {$eco_setup_repair} {
     repair_timing -setup -skip_buffer_removal
