@@ -75,8 +75,12 @@ set core_area [expr {double([$core dx]) * [$core dy]}]
 set used 0.0
 set macros {}
 set cells {}
+# fill and decap cells (spacers) fill what is left once routed, and are no part of utilization
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[$master getType] eq "CORE_SPACER"} {
+    continue
+  }
   set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
   if {[$master isBlock]} {
     lappend macros $inst
