@@ -36,6 +36,40 @@ markers. The fix stage now extracts each routed round from a copy of the
 database in a session of its own (flow/extract.tcl), so that the database it
 saves keeps its patches.
 
+make-signoff-3 (commit 94d5e8c)
+-------------------------------
+
+A fresh clone with an empty build folder ran ``make signoff THREADS=4
+ROUTE_THREADS=6`` while the top was built a third time in the working
+checkout, so the two shared the machine's 15 cores. The slice's stage times
+were 14 minutes for global routing, 20 for detailed routing and 29 for the fix
+stage, and the top's 7 minutes for its clock tree, 33 for global routing, 55
+for detailed routing and 84 for the fix stage::
+
+   build                         15753 s  exit 0   make[1]: Nothing to be done for 'views-final'.
+   signoff-wacc_slice              479 s  exit 0   SIGNOFF PASS wacc_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+The slice built by ``make`` from a clean checkout is signed off. The top's
+sign-off run took 31 minutes beside the project's checks::
+
+   signoff-wacc                   1834 s  exit 1   SIGNOFF FAIL wacc (not signed off): 25 passed; failed: slack, record; open: gatesim, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults
+
+Its top, built on the slice's final views from the floorplan of this commit
+(``tile_ready`` at the west end of the tile pins), misses setup at SS by
+199.2 ps on 555 endpoints, all from ``tile_ready``, the worst into
+``u_tile_buffer.read_taken``. top-signoff-2, built with the same scripts on
+the slice's earlier views, had missed by 33.5 ps on 119. Hold passes at every
+corner (+2.7 ps at FF), so the pending row for hold no longer matched a miss
+and record failed. The other misses were port skew (59.9 ps), clock-pin slew
+at TT (97.0 ps on 19 merge-tree pins), 116 signal pins over the slew limit at
+SS and the gate-level idle run, whose bench the next commit changed. drc, lvs,
+routing, grid, ir (1.21% at 351.2 mW) and levels pass.
+
+The project's checks passed except the floorplan check on the finished
+databases, which counted the fill cells into utilization (0.948 of the slice's
+core and 0.977 of the top's). Without them the slice reads 0.549 and the top
+0.703 against the flow's bound of 0.70, which the check now reports.
+
 Still open
 ----------
 

@@ -329,6 +329,66 @@ Hold is at the same corner. A dash is a figure that the stage does not give.
      - -
      - -
      - top_route_2.rst
+   * - top-grt-4
+     - ``wacc``
+     - ``tile_ready`` at the middle of the tile pins, early port registers moved to later taps before setup repair
+     - -192.3
+     - -49,145
+     - -79.6
+     - 0
+     - -
+     - 69.7%
+     - top_route_3.rst
+   * - top-route-3
+     - ``wacc``
+     - detailed route
+     - +20.9
+     - 0
+     - -91.0
+     - 0
+     - 0 (router)
+     - 69.7%
+     - top_route_3.rst
+   * - top-eco-2
+     - ``wacc``
+     - fix stage with the top's clock fixes in a round of their own; stopped with DRT-1231 in its detailed route
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - top_route_3.rst
+   * - top-eco-3
+     - ``wacc``
+     - fix stage with the clock fixes in its one repair round; stopped after 45 minutes in its incremental global route of 36,994 nets
+     - -32.2 (flow, before reroute)
+     - -
+     - +5.0 (flow, before reroute)
+     - -
+     - -
+     - -
+     - top_route_3.rst
+   * - top-signoff-3p
+     - ``wacc``
+     - ``signoff run --only slack,clocks,electrical,gatesim`` on top-route-3, finished without its fix stage
+     - -137.0
+     - -25,120
+     - -84.1 (SS), -60.6 (FF), unrepaired
+     - 0
+     - -
+     - 69.7%
+     - top_route_3.rst
+   * - make-signoff-3
+     - both
+     - ``make signoff`` from a clean checkout at commit 94d5e8c; slice SIGNOFF PASS (28 checks), top SIGNOFF FAIL (25 passed)
+     - -199.2 (top)
+     - -31,600 (top)
+     - +2.7 (top, FF)
+     - 0
+     - drc and lvs pass at both levels
+     - 70.3% (top)
+     - make_signoff.rst
 
 The layout pictures are ``wacc_place.png`` (the block after detailed
 placement, slices as their abstracts), ``wacc_slice_cts.png`` (the slice

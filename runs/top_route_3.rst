@@ -65,3 +65,78 @@ the same slice views. Its flow extraction read +100.8 ps, with
 worst paths. Two runs are not enough to tell how much of the 80 ps between
 them comes from the pin order, from the port-register move or from the trees
 that each run built.
+
+Fix stage (top-eco-2, top-eco-3)
+--------------------------------
+
+The first run of the new fix stage (top-eco-2) split four clock leaves, among
+them three buffers that the port-register move at global routing had made, and
+moved 12 groups of early port registers and padded 3 leaves, against the
+port registers' mean of 803.1 ps. The merge clone's three leaves at the west end, which clock the slot
+counter, had no tap of their own tree in reach and got five delay stages each
+(86 ps)::
+
+   clkbuf_leaf_35_clock_head_merge_net12381: sink slew 59.3 ps, 1 of its 16 sinks past a gap of 27.2 um move to clock_fix_019224
+   16 early port registers of clknet_leaf_99_clock_head_ungated_net12375 below root move to clock_fix_019228 on clknet_leaf_112_clock_head_ungated_net12375 (tap at 779.4 ps)
+   clock_leaf12389 gets 5 delay stages for 86.0 ps
+
+Its clock round rerouted 391 nets, and the second pass of the detailed router
+then stopped with DRT-1231 on the scan-enable pin of a skid register
+(``g_column[3].u_skid.issue_data_inverted[161]``) beside one of the new
+buffers, after 27 minutes. top-eco-3 takes the clock fixes into the single
+repair round, so that the top's detailed routing runs once in the stage, and
+reroutes the nets of every cell within 0.5 um of a changed one as well. It
+moved the same registers, repaired setup to -32.2 ps on its own extraction
+(100 endpoints left, worst ``u_output_queue.tile_data[225]``) and hold to
++5.0 ps with 473 buffers, and then had to reroute 36,994 nets. Its incremental
+global route ran for 45 minutes without an end, and the run was stopped to
+free the machine for a sign-off read of the routed top, since the session
+could not have taken the stage, the finishing stage and a full sign-off run.
+
+Sign-off read of the routed top (top-signoff-3p)
+------------------------------------------------
+
+The routed top went through the finishing stage without the fix stage, and
+``signoff run --only slack,clocks,electrical,gatesim`` read it. This is no
+sign-off, and hold is unrepaired there by design.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - make-signoff-3 (94d5e8c, after its fix stage)
+     - top-signoff-3p (top-route-3, no fix stage)
+   * - setup at SS
+     - -199.2 ps on 555 endpoints
+     - -137.0 ps on 508 endpoints
+   * - worst setup path
+     - ``tile_ready`` into ``u_tile_buffer.read_taken``
+     - ``tile_ready`` into ``u_tile_buffer.not_empty``
+   * - signal pins over the slew limit at SS
+     - 116, worst 687.2 ps
+     - 23, worst 476.0 ps
+   * - gate-level runs
+     - idle fails from every start
+     - all 20 pass
+
+The sign-off extraction reads the top's setup far worse than the flow's: the
+flow read +20.9 ps on top-route-3 and +100.8 ps on make-signoff-3's route. The
+worst path shows why the tile port still misses. ``u_tile_buffer.not_empty``
+and the slot counter sit at the west end beside the register file, on the
+merge gate's clone there, which clocks them 199 ps before the reference
+register of the port delays (658.7 ps against 857.9 ps), and ``tile_ready``
+takes 379 ps to reach them::
+
+   Startpoint: tile_ready (input port clocked by clk)
+   Endpoint: u_tile_buffer.not_empty$_SDFF_PP0_
+                     0.0194    0.0019    0.8579 ^ g_column[3].u_skid.issue_data_inverted[232]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+                               0.5000    1.3579 v input external delay
+                     0.0299    0.0000    1.7371 ^ u_tile_buffer.not_empty$_SDFF_PP0_/D (SDFHx1_ASAP7_75t_L)
+                     0.0138    0.0005    1.6587 ^ u_tile_buffer.not_empty$_SDFF_PP0_/CLK (SDFHx1_ASAP7_75t_L)
+                                        -0.1370   slack (VIOLATED)
+
+The fix stage pads that clone's three leaves by 86 ps, which leaves about
+50 ps to find. The registers that ``tile_ready`` reaches belong next to the
+tile pins, at the same arrival as the port registers there. The next pass
+should keep them there at placement, and read the fix stage's timing from
+the sign-off extraction rather than the flow's.

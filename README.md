@@ -22,14 +22,15 @@ interface* (doc/interface.rst), and the review findings with their tests are in
 Each figure names the run that gave it. Runs are recorded under runs/
 (runs/runs.rst holds the table). The RTL is frozen at commit 544835a, and both
 outlines were derived from its netlist at 50% partition utilization
-(*Winograd output accumulator specification*, Floorplan). The flow scripts of
-the figures below are those of commit 9ecc83d. The slice comes from its fix
-stage run by hand on slice-route-4 (slice-eco-2, signed off in full as
-slice-signoff-6). The top was placed, clocked and routed on the views of
-slice-route-4 (top-route-2, top-eco-1), and finished, streamed and signed off
-(top-signoff-2, with power, ir and levels run again as top-signoff-2b once the
-slice had been signed off in its own build folder) with the fixed slice's
-views and GDS. CI passed at commits 9ecc83d and 38e74eb.
+(*Winograd output accumulator specification*, Floorplan). `make signoff` ran
+from a clean checkout at commit 94d5e8c (make-signoff-3): the slice it built is
+signed off (SIGNOFF PASS, 28 checks), the top is not. The slice figures below
+come from slice-signoff-6, a sign-off run on the same scripts' slice built by
+hand, and agree with make-signoff-3. The top figures come from
+make-signoff-3 and from top-signoff-2 (commit 9ecc83d, the top routed on the
+slice's earlier views). The top's third pass (top-route-3, commit a5e574a) is
+routed but not yet through its fix stage or a full sign-off run. CI passed at
+commits a5e574a (16 min 31 s) and 9510e37 (18 min 51 s).
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -37,22 +38,22 @@ views and GDS. CI passed at commits 9ecc83d and 38e74eb.
 | throughput, final passes | 36 products a cycle | 36.0 | bench `+test=workload`, CI |
 | coverage | 90% of lines and branches | 99.5% of lines, 99.4% of branches (block); 100% and 100% (slice) | CI, slice-signoff-6 |
 | mutants caught | 85% of 30, 70% of 20 in control | 96.7%, 85% | CI, slice-signoff-6 |
-| slice setup and hold, every corner | slack of at least 0 | setup +6.7 ps at SS, hold +10.1 ps at FF | slice-signoff-6 (SIGNOFF PASS) |
+| slice setup and hold, every corner | slack of at least 0 | setup +6.7 ps at SS, hold +10.1 ps at FF | slice-signoff-6 (SIGNOFF PASS); make-signoff-3 (SIGNOFF PASS) |
 | slice port skew | at most 50 ps | 45.1 ps at SS | slice-signoff-6 |
-| top setup and hold | slack of at least 0 | setup -33.5 ps at SS on 119 endpoints (tile port); hold -0.65 ps at FF on 2 endpoints | top-signoff-2 |
-| top port skew, clock slew | at most 50 ps, 60 ps | 51.1 ps at SS; 137.3 ps at TT on 45 clock pins | top-signoff-2 |
+| top setup and hold | slack of at least 0 | setup -199.2 ps at SS on 555 endpoints (`tile_ready` into the tile buffer and the output queue), hold +2.7 ps at FF; top-signoff-2: setup -33.5 ps on 119 endpoints, hold -0.65 ps | make-signoff-3, top-signoff-2 |
+| top port skew, clock slew | at most 50 ps, 60 ps | 59.9 ps at SS; 97.0 ps at TT on 19 clock pins (top-signoff-2: 51.1 ps and 137.3 ps) | make-signoff-3 |
 | flat timing, SS and FF | slack of at least 0 | SS func: setup -72.5 ps, hold +19.9 ps; FF func: setup +117.5 ps, hold +6.1 ps; shift: setup +432.0 ps (SS) and +621.9 ps (FF), hold +12.1 ps (SS) and -3.1 ps (FF) | `make check-flat-timing` on top-eco-1 and slice-eco-2 |
 | partition starting utilization | 50% | slice 50.0% (block 68.4%) | slice and block floorplans, `make check-floorplan-*` |
 | channels between slices | at most 12 um | 12.0 um | top placement, `check-floorplan-wacc` |
 | outline | near 2.5:1 | block die 605.34 x 243.54 um (2.49), slice die 140.40 x 168.48 um | floorplans |
-| placed cells | about 97,000 (102,426 synthesized, DR-7) | slice 30,087, top 35,786, block 156,134, taps, fill and macros left out | slice-signoff-6, top-eco-1, `make check-slvt` |
-| SLVT share of cells | at most 28% | 4.7% of the block's 156,134 cells | `make check-slvt` on the final netlists |
-| static IR drop | 1.5% per level | slice 0.44% at 69.8 mW; top 1.21% (VDD) and 1.12% (VSS) at 350.4 mW, the four slices' full load included | slice-signoff-6, top-signoff-2b |
+| placed cells | about 97,000 (102,426 synthesized, DR-7) | slice 30,087, top 38,990; block 159,334 in the SLVT count | slice-signoff-6, make-signoff-3 |
+| SLVT share of cells | at most 28% | 4.4% of the block's 159,334 cells (4.7% of 156,134 in top-eco-1) | `make check-slvt` in make-signoff-3 |
+| static IR drop | 1.5% per level | slice 0.44% at 69.8 mW; top 1.21% at 351.2 mW, the four slices' full load included | slice-signoff-6, make-signoff-3 |
 | idle standard-cell power | at most 15% of full load | 6.1% (6.68 mW idle, 110.0 mW at full load, TT, gate-level activity of the workload on the final netlists) | `make check-idle-ratio` on top-eco-1 and slice-eco-2 |
-| routing | no overflow, no router violation | 0 and 0 at both levels | slice-eco-2, top-grt-2, top-eco-1 |
-| DRC, LVS | clean | drc and lvs pass at both levels | slice-signoff-6, top-signoff-2 |
-| hardened slice judged at the top | levels passes | passes | top-signoff-2b |
-| scan shift | every chain of the final netlists | 21 chains, 0 of 200 bits wrong in each | `make check-scan-shift` on top-eco-1 and slice-eco-2 |
+| routing | no overflow, no router violation | 0 and 0 at both levels | make-signoff-3, top-route-3 |
+| DRC, LVS | clean | drc and lvs pass at both levels | make-signoff-3 |
+| hardened slice judged at the top | levels passes | passes | make-signoff-3 |
+| scan shift | every chain of the final netlists | 21 chains, 0 of 200 bits wrong in each | `make check-scan-shift` in make-signoff-3 |
 
 ## Status
 
@@ -62,47 +63,56 @@ frozen at 544835a; the self-checking testbench (ten runs, all passing, 48 and
 constraints by mode for both levels; both outlines derived from the base
 netlist; the flow through routing, a fix stage on the routed database, fill
 and GDS at both levels, with scan chains stitched by location; the slice
-signed off (slice-signoff-6: SIGNOFF PASS, 28 checks passed); the top's grid
-(static drop 1.21% and 1.12% against 1.5% with the slices' full load), its tile-buffer clocks (equivalence and the
-RTL comparison pass), its crossings and unread inputs listed; scan shift
-through all 21 chains of the final netlists; `signoff run --early` clean on
-both levels; the project's own checks (floorplan, channel and scan targets,
-four-state run after reset, scan shift, SLVT share, view comparison, idle
-ratio, flat timing), each shown failing on a bad input.
+signed off, also as `make signoff` builds it from a clean checkout
+(make-signoff-3: SIGNOFF PASS, 28 checks passed); the top's gate-level runs
+(all 20 pass on top-route-3); the top's grid (static drop
+1.21% against 1.5% with the slices' full load), DRC, LVS, equivalence, the RTL
+comparison, crossings, routing and levels at the top; scan shift through all
+21 chains of the final netlists; `signoff run --early` clean on both levels;
+the project's own checks (floorplan, channel and scan targets, four-state run
+after reset, scan shift, SLVT share, view comparison, idle ratio, flat
+timing), each shown failing on a bad input.
 
 Open (the sign-off misses stand in signoff/pending with their figures):
 
-- the top's setup at SS (-33.5 ps on 119 endpoints): `tile_ready` fans out
-  to the 512 tile-data registers through about 380 ps of buffers, and its
-  input delay counts from the registers' mean clock arrival, while the merge
-  leaf that clocks these registers comes about 130 ps earlier (*Top routing,
-  second pass*);
-- the top's hold at FF (-0.65 ps on two product-port registers), its port
-  skew (51.1 ps), clock-pin slew at TT on 45 merge-tree pins and 40 signal
-  pins over the slew limit at SS;
-- the gate-level idle run of the top: `tile_valid` rises while no tile is
-  expected, from every seed. Equivalence and the RTL comparison pass on the
-  same layout, so the tile-buffer clock taps are not its cause, which is not
-  yet found;
+- the top's setup at SS. make-signoff-3 misses by 199.2 ps on 555 endpoints,
+  all from `tile_ready`, whose input delay counts from the registers' mean
+  clock arrival. The tile buffer's state and the slot counter sit at the west
+  end beside the register file, on a clone of the merge gate's tree that
+  clocks them about 200 ps before that mean, 290 um from the tile pins.
+  top-route-3 brings `tile_ready` to the middle of the tile pins and moves
+  early port registers to later taps; read by sign-off without its fix stage
+  (top-signoff-3p) it misses by 137.0 ps on 508 endpoints (*Top routing, third
+  pass*). Its fix stage pads that clone's leaves by 86 ps but has not yet run
+  to its end, and the flow's own extraction reads the top's setup far better
+  than sign-off's (+20.9 ps on top-route-3);
+- the top's port skew (59.9 ps), clock-pin slew at TT (97.0 ps on 19
+  merge-tree pins, where leaf nets detour round the tile-buffer macros) and
+  116 signal pins over the slew limit at SS (23 on top-route-3), which the new
+  fix stage is built to repair;
+- hold at the top is repaired by the fix stage alone: make-signoff-3 passes
+  (+2.7 ps at FF), top-route-3 has not had its fix stage;
+- the floorplan check on the finished top: 0.703 of the core against its own
+  bound of 0.70;
 - flat timing: setup -72.5 ps at SS on the tile port and hold -3.1 ps at FF
-  in shift mode;
-- the top has not yet been placed and routed on the fixed slice's views, and
-  the slice's fix stage has not yet run through `make` in the build folder;
-- `make signoff` has not yet run to its end from a clean checkout: the first
-  attempt was ended by a kill aimed at another run, the second stopped at the slice's fill
-  check on a fault of the new fix stage, since fixed (*Sign-off from a clean
-  checkout*);
+  in shift mode (top-eco-1);
+- no full sign-off run has read the top of the current scripts;
 - the final revision (bias and ReLU), specified and modelled but not built.
 
 The design is not signed off at the top.
+
+The gate-level idle failure came from the bench, which raised `scan_en` with
+the clock running and so shifted the scan chains of the final netlist. Since
+commit a3f973e it keeps `scan_en` low, and all 20 gate-level runs pass on
+top-route-3 (top-signoff-3p).
 
 ## Build and test
 
 The test command is `make ci`. It runs the bench, coverage and the mutants
 through `signoff`, both levels through detailed placement (the top on the
 slice's early views), `signoff run --early` on both levels, and the project's
-own checks with their bad inputs. It took 13 to 17 minutes on 15 cores, the
-last time 16 min 29 s at commit 38e74eb while other runs shared the machine.
+own checks with their bad inputs. It took 13 to 19 minutes on 15 cores, the
+last time 18 min 51 s at commit 9510e37 while other runs shared the machine.
 
 | target | what it builds |
 |---|---|
