@@ -393,4 +393,4 @@ Hold is at the same corner. A dash is a figure that the stage does not give.
 The layout pictures are ``wacc_place.png`` (the block after detailed
 placement, slices as their abstracts), ``wacc_slice_cts.png`` (the slice
 after its clock tree), ``wacc_cts.png`` (the block after its clock tree), ``wacc_slice_route.png`` (the routed slice, slice-route-4) and
-``wacc_route.png`` (the routed block, top-route-2).
+``wacc_route.png`` (the routed block, top-route-3).
