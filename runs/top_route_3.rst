@@ -115,6 +115,12 @@ sign-off, and hold is unrepaired there by design.
    * - signal pins over the slew limit at SS
      - 116, worst 687.2 ps
      - 23, worst 476.0 ps
+   * - port skew at SS
+     - 59.9 ps (skid entries early)
+     - 96.3 ps (``u_output_queue.tile_index[0]``, on the west clone, 706.6 ps against a mean of 802.9 ps)
+   * - clock-pin slew at TT
+     - 97.0 ps on 19 pins
+     - within the limit
    * - gate-level runs
      - idle fails from every start
      - all 20 pass

@@ -86,10 +86,11 @@ Open (the sign-off misses stand in signoff/pending with their figures):
   pass*). Its fix stage pads that clone's leaves by 86 ps but has not yet run
   to its end, and the flow's own extraction reads the top's setup far better
   than sign-off's (+20.9 ps on top-route-3);
-- the top's port skew (59.9 ps), clock-pin slew at TT (97.0 ps on 19
-  merge-tree pins, where leaf nets detour round the tile-buffer macros) and
-  116 signal pins over the slew limit at SS (23 on top-route-3), which the new
-  fix stage is built to repair;
+- the top's port skew (59.9 ps; 96.3 ps on top-route-3, from the same west
+  clone), clock-pin slew at TT (97.0 ps on 19 merge-tree pins, where leaf
+  nets detour round the tile-buffer macros; within the limit on top-route-3)
+  and 116 signal pins over the slew limit at SS (23 on top-route-3), which the
+  new fix stage is built to repair;
 - hold at the top is repaired by the fix stage alone: make-signoff-3 passes
   (+2.7 ps at FF), top-route-3 has not had its fix stage;
 - the floorplan check on the finished top: 0.703 of the core against its own
