@@ -4,7 +4,7 @@ Sign-off from a clean checkout
 ``make signoff`` builds every level to GDS, runs ``signoff run`` on the slice
 and then on the top, and runs the project's own checks, in a fresh clone with
 an empty build folder. build/signoff/summary.txt lists each step with its time.
-It has not yet run to its end.
+make-signoff-3 ran it to its end in 5 hours 19 minutes.
 
 make-signoff-1 (commit 62ffde6)
 -------------------------------
@@ -65,15 +65,26 @@ at TT (97.0 ps on 19 merge-tree pins), 116 signal pins over the slew limit at
 SS and the gate-level idle run, whose bench the next commit changed. drc, lvs,
 routing, grid, ir (1.21% at 351.2 mW) and levels pass.
 
-The project's checks passed except the floorplan check on the finished
-databases, which counted the fill cells into utilization (0.948 of the slice's
-core and 0.977 of the top's). Without them the slice reads 0.549 and the top
-0.703 against the flow's bound of 0.70, which the check now reports.
+The project's checks passed except flat timing and the floorplan check on the
+finished databases. The floorplan check counted the fill cells into
+utilization (0.948 of the slice's core and 0.977 of the top's). Without them
+the slice reads 0.549 and the top 0.703 against the flow's bound of 0.70, which
+the check now reports. Flat timing misses setup at SS in func mode on the tile
+port and hold at FF inside the slices' result path to the merge::
+
+   flat_timing SS func: FAIL setup -219.0 ps TNS -42683.4 ps hold 11.0 ps
+   flat_timing FF func: FAIL setup 88.7 ps TNS 0.0 ps hold -4.0 ps
+   flat_timing SS shift: PASS setup 403.7 ps TNS 0.0 ps hold 11.0 ps
+   flat_timing FF shift: FAIL setup 593.6 ps TNS 0.0 ps hold -4.0 ps
+   flat_timing FF func worst hold: u_slice_2/u_transform.result_data[143]$_DFFE_PP_/QN to u_merge.tile_data[143]$_DFF_P_/D
+   idle_ratio: 6.680 mW idle, 110.000 mW full load, ratio 6.1%, limit 15%: PASS
+   total                         19150 s  4 of 13 steps failed
+
+The whole run took 5 hours 19 minutes on a shared machine. The four failed
+steps are the top's sign-off, flat timing and the two floorplan checks.
 
 Still open
 ----------
 
-A run of ``make signoff`` to its end, with its duration. On this machine the
-slice takes about 50 minutes to GDS with its fix stage, the top about 90, the
-two sign-off runs about 45 minutes and the project's checks about 40, which
-run beside the top's sign-off.
+A run of ``make signoff`` with the current scripts, whose top has the new pin
+order and fix stage.

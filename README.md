@@ -42,14 +42,14 @@ commits a5e574a (16 min 31 s) and 9510e37 (18 min 51 s).
 | slice port skew | at most 50 ps | 45.1 ps at SS | slice-signoff-6 |
 | top setup and hold | slack of at least 0 | setup -199.2 ps at SS on 555 endpoints (`tile_ready` into the tile buffer and the output queue), hold +2.7 ps at FF; top-signoff-2: setup -33.5 ps on 119 endpoints, hold -0.65 ps | make-signoff-3, top-signoff-2 |
 | top port skew, clock slew | at most 50 ps, 60 ps | 59.9 ps at SS; 97.0 ps at TT on 19 clock pins (top-signoff-2: 51.1 ps and 137.3 ps) | make-signoff-3 |
-| flat timing, SS and FF | slack of at least 0 | SS func: setup -72.5 ps, hold +19.9 ps; FF func: setup +117.5 ps, hold +6.1 ps; shift: setup +432.0 ps (SS) and +621.9 ps (FF), hold +12.1 ps (SS) and -3.1 ps (FF) | `make check-flat-timing` on top-eco-1 and slice-eco-2 |
+| flat timing, SS and FF | slack of at least 0 | SS func: setup -219.0 ps, hold +11.0 ps; FF func: setup +88.7 ps, hold -4.0 ps; shift: setup +403.7 ps (SS) and +593.6 ps (FF), hold +11.0 ps (SS) and -4.0 ps (FF) | `make check-flat-timing` in make-signoff-3 |
 | partition starting utilization | 50% | slice 50.0% (block 68.4%) | slice and block floorplans, `make check-floorplan-*` |
 | channels between slices | at most 12 um | 12.0 um | top placement, `check-floorplan-wacc` |
 | outline | near 2.5:1 | block die 605.34 x 243.54 um (2.49), slice die 140.40 x 168.48 um | floorplans |
 | placed cells | about 97,000 (102,426 synthesized, DR-7) | slice 30,087, top 38,990; block 159,334 in the SLVT count | slice-signoff-6, make-signoff-3 |
 | SLVT share of cells | at most 28% | 4.4% of the block's 159,334 cells (4.7% of 156,134 in top-eco-1) | `make check-slvt` in make-signoff-3 |
 | static IR drop | 1.5% per level | slice 0.44% at 69.8 mW; top 1.21% at 351.2 mW, the four slices' full load included | slice-signoff-6, make-signoff-3 |
-| idle standard-cell power | at most 15% of full load | 6.1% (6.68 mW idle, 110.0 mW at full load, TT, gate-level activity of the workload on the final netlists) | `make check-idle-ratio` on top-eco-1 and slice-eco-2 |
+| idle standard-cell power | at most 15% of full load | 6.1% (6.68 mW idle, 110 mW at full load, TT, gate-level activity of the workload on the final netlists; the power report gives three significant figures) | `make check-idle-ratio` in make-signoff-3 |
 | routing | no overflow, no router violation | 0 and 0 at both levels | make-signoff-3, top-route-3 |
 | DRC, LVS | clean | drc and lvs pass at both levels | make-signoff-3 |
 | hardened slice judged at the top | levels passes | passes | make-signoff-3 |
@@ -95,8 +95,8 @@ Open (the sign-off misses stand in signoff/pending with their figures):
   (+2.7 ps at FF), top-route-3 has not had its fix stage;
 - the floorplan check on the finished top: 0.703 of the core against its own
   bound of 0.70;
-- flat timing: setup -72.5 ps at SS on the tile port and hold -3.1 ps at FF
-  in shift mode (top-eco-1);
+- flat timing in make-signoff-3: setup -219.0 ps at SS on the tile port and
+  hold -4.0 ps at FF from a slice's result register into the merge;
 - no full sign-off run has read the top of the current scripts;
 - the final revision (bias and ReLU), specified and modelled but not built.
 
