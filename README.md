@@ -30,7 +30,8 @@ hand, and agree with make-signoff-3. The top figures come from
 make-signoff-3 and from top-signoff-2 (commit 9ecc83d, the top routed on the
 slice's earlier views). The top's third pass (top-route-3, commit a5e574a) is
 routed but not yet through its fix stage or a full sign-off run. CI passed at
-commits a5e574a (16 min 31 s) and 9510e37 (18 min 51 s).
+commits a5e574a (16 min 31 s), 9510e37 (18 min 51 s) and 82a5a1d
+(19 min 12 s).
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -112,8 +113,8 @@ top-route-3 (top-signoff-3p).
 The test command is `make ci`. It runs the bench, coverage and the mutants
 through `signoff`, both levels through detailed placement (the top on the
 slice's early views), `signoff run --early` on both levels, and the project's
-own checks with their bad inputs. It took 13 to 19 minutes on 15 cores, the
-last time 18 min 51 s at commit 9510e37 while other runs shared the machine.
+own checks with their bad inputs. It took 13 to 20 minutes on 15 cores, the
+last time 19 min 12 s at commit 82a5a1d while other runs shared the machine.
 
 | target | what it builds |
 |---|---|
