@@ -11,20 +11,13 @@ set violations [drt::detailed_route_num_drvs]
 global_connect
 save_checkpoint 5_2_route
 
-set report_stage 5_2_route
-source flow/report.tcl
-set file [open $report a]
-puts $file "router violations: $violations"
-close $file
-
-# Extraction annotates only the first corner, so the parasitics go through SPEF to both.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build/5_2_route.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $build/5_2_route.spef
-}
-report_corners $report
+report_extracted 5_2_route $build/5_2_route.spef
+set file [open $build/5_2_route_report.txt a]
+puts $file "router violations: $violations"
+close $file
 if {$violations > 0} {
   error "detailed routing ends with $violations violations"
 }

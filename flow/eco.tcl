@@ -1,6 +1,6 @@
 source flow/open.tcl
 source flow/routing.tcl
-open_corners 5_2_route
+open_corners 5_2_route $build/5_2_route.spef
 set_dont_use $dont_use
 set block [ord::get_db_block]
 
@@ -9,7 +9,6 @@ proc read_parasitics {spef} {
     read_spef -corner $corner $spef
   }
 }
-read_parasitics $build/5_2_route.spef
 
 set_routing_layers -signal M2-$max_routing_layer -clock $clock_route_bottom-$max_routing_layer
 foreach {layer adjustment} $route_adjustments {
@@ -250,10 +249,11 @@ global_connect
 check_placement
 save_checkpoint 5_3_eco
 
-set report_stage 5_3_eco
-source flow/report.tcl
-set file [open $report a]
+# The report reads the last round's extraction afresh, with port budgets from its own tree.
+if {$eco_round == 0} {
+  exec cp $build/5_2_route.spef $build/5_3_eco.spef
+}
+report_extracted 5_3_eco $build/5_3_eco.spef
+set file [open $build/5_3_eco_report.txt a]
 puts $file "router violations: $router_violations"
 close $file
-report_corners $report
-report_clock_skew >> $report

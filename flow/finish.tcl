@@ -42,25 +42,14 @@ write_verilog -remove_cells $physical $build/final.v
 
 set markers [count_markers $build/final_drc.rpt]
 
-# extracted parasitics, read for each corner
+# extracted parasitics, and the report from a session that reads them before the constraints
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build/final.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $build/final.spef
-}
-
-set report $build/final_report.txt
-set summary [open $report w]
-puts $summary "$level final"
+report_extracted final $build/final.spef
+set summary [open $build/final_report.txt a]
 puts $summary "router checker markers: $markers_before before fill, $markers after"
 close $summary
-report_corners $report
-report_design_area >> $report
-report_clock_skew >> $report
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
-report_checks -path_delay max -scenes slow -group_path_count 3 -fields {slew cap fanout} -digits 1 >> $report
-report_checks -path_delay min -scenes fast -group_path_count 3 -digits 1 >> $report
 if {$markers > $markers_before} {
   error "fill added [expr {$markers - $markers_before}] routing markers, listed in $build/final_drc.rpt"
 }

@@ -34,13 +34,38 @@ proc read_corner_libraries {} {
   }
 }
 
-proc open_corners {name} {
+# The constraints count the port budgets from the register nearest the registers' mean clock
+# arrival, picked as they are read. Picked before any parasitics, on wireless delays, it was a
+# register 204 ps before the mean of the extracted top (top-route-3), so the flow read tile_ready
+# +20.9 ps where sign-off read -137.0 ps on the same layout. The constraints are therefore read
+# once the stage's parasitics stand: the given extraction, or else placement estimates on the
+# propagated tree, for which the clocks are first defined from the constraints without budgets.
+proc open_corners {name {spef ""}} {
   global build
   read_corner_libraries
   read_db $build/$name.odb
+  if {$spef ne ""} {
+    foreach corner {slow fast} {
+      read_spef -corner $corner $spef
+    }
+  } else {
+    set ::clock_tree_built 0
+    read_constraints
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+  }
   set ::clock_tree_built 1
   read_constraints
   set_propagated_clock [all_clocks]
+}
+
+# A stage's timing report on extracted parasitics, written by a session of its own that reads
+# them before the constraints.
+proc report_extracted {name spef} {
+  global build
+  exec env REPORT_NAME=$name REPORT_SPEF=$spef \
+    openroad -no_init -no_splash -exit -threads $::env(THREADS) flow/report_extracted.tcl \
+    > $build/${name}_report_extracted.log 2>@ stderr
 }
 
 proc report_corners {report} {

@@ -102,6 +102,17 @@ foreach slice $slices {
 }
 puts "cells: [sta::network_leaf_instance_count] leaf instances"
 
+# parasitics, ahead of the constraints, whose port budgets count from the register nearest the
+# mean clock arrival as the parasitics give it
+if {$estimate} {
+  puts "note: estimate, the top's nets have no parasitics"
+} else {
+  read_spef $top_spef
+}
+foreach slice $slices {
+  read_spef -path $slice $::env(SLICE_SPEF)
+}
+
 # constraints with built clock trees
 set ::clock_tree_built 1
 read_sdc $sdc
@@ -115,16 +126,6 @@ if {$mode eq "shift" && [llength $gates]} {
   set_case_analysis 0 [get_pins -of_objects $gates -filter "lib_pin_name == SE"]
 }
 puts "clock gates: [llength $gates]"
-
-# parasitics
-if {$estimate} {
-  puts "note: estimate, the top's nets have no parasitics"
-} else {
-  read_spef $top_spef
-}
-foreach slice $slices {
-  read_spef -path $slice $::env(SLICE_SPEF)
-}
 
 # A net counts when a leaf pin or an output port loads it: extraction leaves out nets that end
 # on an unconnected output, such as the clock tree's dummy loads.
