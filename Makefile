@@ -18,6 +18,9 @@ KIT_FILES := $(KIT_LIBS) $(wildcard $(PLATFORM)/lib/NLDM/asap7sc7p5t_SEQ_*VT_*_n
 COMMON_wacc_slice := flow/platform.tcl flow/open.tcl flow/wacc_slice.tcl constraints/wacc_slice.sdc flow/wacc_slice_budgets.tcl
 COMMON_wacc := flow/platform.tcl flow/open.tcl flow/wacc.tcl constraints/wacc.sdc flow/wacc_clock.tcl
 
+# placement procedures of each level, read by the global placement
+PLACE_SCRIPTS_wacc := flow/wacc_place.tcl
+
 # clock-tree script of each level
 CTS_SCRIPT_wacc_slice := flow/cts.tcl
 CTS_SCRIPT_wacc := flow/wacc_cts.tcl
@@ -70,7 +73,7 @@ define level
 $(eval $(call stage,$(1),1_synth,1_synth.v,$(RTL) flow/synth.tcl flow/platform.tcl flow/$(1).tcl,$(YOSYS) -c flow/synth.tcl))
 $(eval $(call stage,$(1),2_1_floorplan,2_1_floorplan.odb,build/$(1)/1_synth.v flow/floorplan.tcl flow/$(1)_floorplan.tcl flow/$(1)_grid.tcl $(COMMON_$(1)) $(2),$(OPENROAD) flow/floorplan.tcl))
 $(eval $(call stage,$(1),2_2_scan,2_2_scan.odb,build/$(1)/2_1_floorplan.odb flow/scan_insert.tcl $(COMMON_$(1)) $(2),$(OPENROAD) flow/scan_insert.tcl))
-$(eval $(call stage,$(1),3_1_place_gp,3_1_place_gp.odb,build/$(1)/2_2_scan.odb flow/global_place.tcl flow/scan_stitch.tcl $(COMMON_$(1)) $(2),$(OPENROAD) flow/global_place.tcl))
+$(eval $(call stage,$(1),3_1_place_gp,3_1_place_gp.odb,build/$(1)/2_2_scan.odb flow/global_place.tcl flow/scan_stitch.tcl $(PLACE_SCRIPTS_$(1)) $(COMMON_$(1)) $(2),$(OPENROAD) flow/global_place.tcl))
 $(eval $(call stage,$(1),3_2_place_repair,3_2_place_repair.odb,build/$(1)/3_1_place_gp.odb flow/repair_design.tcl $(COMMON_$(1)) $(2),$(OPENROAD) flow/repair_design.tcl))
 $(eval $(call stage,$(1),3_3_place_dp,3_3_place_dp.odb,build/$(1)/3_2_place_repair.odb flow/detail_place.tcl flow/report.tcl flow/picture.py $(COMMON_$(1)) $(2),\
   $(OPENROAD) flow/detail_place.tcl && $(PYTHON_EXE) flow/picture.py build/$(1)/3_3_place_dp_boxes.txt build/$(1)/3_3_place_dp.png))
@@ -123,12 +126,12 @@ ECO_SCRIPTS_wacc := flow/eco.tcl flow/extract.tcl flow/clock_eco.tcl flow/wacc_c
 define route_level
 $(eval $(call stage,$(1),5_1_grt,5_1_grt.odb,build/$(1)/4_cts.odb $(GRT_SCRIPTS_$(1)) flow/routing.tcl flow/report.tcl $(COMMON_$(1)) $(2),\
   $(ROUTE_OPENROAD) $(lastword $(GRT_SCRIPTS_$(1)))))
-$(eval $(call stage,$(1),5_2_route,5_2_route.odb,build/$(1)/5_1_grt.odb flow/detail_route.tcl flow/routing.tcl flow/report.tcl flow/picture.py $(COMMON_$(1)) $(2),\
+$(eval $(call stage,$(1),5_2_route,5_2_route.odb,build/$(1)/5_1_grt.odb flow/detail_route.tcl flow/routing.tcl flow/report.tcl flow/report_extracted.tcl flow/picture.py $(COMMON_$(1)) $(2),\
   $(ROUTE_OPENROAD) flow/detail_route.tcl && $(PYTHON_EXE) flow/picture.py build/$(1)/5_2_route_boxes.txt build/$(1)/5_2_route.png))
 build/$(1)/5_2_route.spef: build/$(1)/5_2_route.odb ;
-$(eval $(call stage,$(1),5_3_eco,5_3_eco.odb,build/$(1)/5_2_route.odb build/$(1)/5_2_route.spef $(ECO_SCRIPTS_$(1)) flow/routing.tcl flow/report.tcl $(COMMON_$(1)) $(2),\
+$(eval $(call stage,$(1),5_3_eco,5_3_eco.odb,build/$(1)/5_2_route.odb build/$(1)/5_2_route.spef $(ECO_SCRIPTS_$(1)) flow/routing.tcl flow/report.tcl flow/report_extracted.tcl $(COMMON_$(1)) $(2),\
   $(ROUTE_OPENROAD) $(lastword $(ECO_SCRIPTS_$(1)))))
-$(eval $(call stage,$(1),6_final,final.odb,build/$(1)/5_3_eco.odb $(FINISH_SCRIPTS_$(1)) flow/routing.tcl $(COMMON_$(1)) $(2),\
+$(eval $(call stage,$(1),6_final,final.odb,build/$(1)/5_3_eco.odb $(FINISH_SCRIPTS_$(1)) flow/routing.tcl flow/report.tcl flow/report_extracted.tcl $(COMMON_$(1)) $(2),\
   $(ROUTE_OPENROAD) $(lastword $(FINISH_SCRIPTS_$(1)))))
 $(eval $(call stage,$(1),6_gds,final.gds,build/$(1)/final.odb build/$(1)/final.def flow/gds.py $(KIT_GDS) $(3),\
   $(PYTHON_EXE) flow/gds.py $(1)))

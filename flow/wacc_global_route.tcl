@@ -118,6 +118,12 @@ proc global_route {args} {
     balance_clock_tree 1
     balance_clock_tree 2
     retap_early_port_registers
+    # The balance passes move the register groups' arrivals (by up to 165 ps in top-grt-5), so
+    # the port budgets are read again, from the register nearest the new mean on global-routing
+    # parasitics, before timing repair.
+    read_constraints
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -global_routing
   }
 }
 
