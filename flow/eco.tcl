@@ -181,7 +181,7 @@ proc route_changes {snapshot} {
 
   # once more after a pin without access, with the nets of every cell within 3 um of a changed one
   if {[catch {detailed_route -output_drc $build/5_3_eco_drc_$eco_round.rpt -droute_end_iter 64 -verbose 1} message]} {
-    if {!$::eco_reroute_neighbours || ![string match *DRT-1231* $message]} {
+    if {![string match *DRT-1231* $message]} {
       error $message
     }
     set wider [neighbour_nets [changed_cells $snapshot] 3.0]

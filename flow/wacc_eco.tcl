@@ -5,7 +5,10 @@ source flow/wacc_clock_fixes.tcl
 set eco_repair_rounds 1
 set eco_setup_repair 1
 set eco_clock_fixes_with_repair 1
-set eco_reroute_neighbours 1
+# Rerouting the changed cells' neighbours as well took the reroute of top-eco-4 from 27,107 nets
+# to 34,515, and its detailed routing fell only slowly; their nets are rerouted only after a pin
+# without access (DRT-1231).
+set eco_reroute_neighbours 0
 
 proc level_clock_fixes {} {
   split_slow_leaves
