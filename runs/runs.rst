@@ -342,7 +342,7 @@ Hold is at the same corner. A dash is a figure that the stage does not give.
    * - top-route-3
      - ``wacc``
      - detailed route
-     - +20.9
+     - +20.9 (budgets from a register picked before parasitics); -136.3 with the extraction read first (top_route_4.rst)
      - 0
      - -91.0
      - 0
@@ -389,8 +389,68 @@ Hold is at the same corner. A dash is a figure that the stage does not give.
      - drc and lvs pass at both levels
      - 70.3% (top)
      - make_signoff.rst
+   * - top-eco-4
+     - ``wacc``
+     - fix stage on top-route-3 with the budgets read after the extraction; 3,302 hold buffers, 34,515 nets rerouted; stopped in detailed routing at 3,305 violations after six passes
+     - -70.0 (flow, before reroute)
+     - -
+     - +15.0 (flow, before reroute)
+     - -
+     - 3,305 (router, stopped)
+     - -
+     - top_route_4.rst
+   * - slice-7
+     - ``wacc_slice``
+     - built from its sources on the scripts of commit 039c2e6; sign-off fails port skew (59.2 ps); ir, routing, drc and mutants ended in errors (output folder moved during the run)
+     - +6.4 (flow); +6.4 (sign-off)
+     - 0
+     - +6.4 (flow), +7.2 (sign-off)
+     - 0
+     - 0 (router)
+     - -
+     - top_route_4.rst
+   * - slice-7b
+     - ``wacc_slice``
+     - slice-7's fix stage with one new buffer a tap (not kept); port skew 61.5 ps, every other check passes
+     - +6.6 (flow)
+     - 0
+     - +13.1 (flow)
+     - 0
+     - 0 (router)
+     - -
+     - top_route_4.rst
+   * - top-place-5
+     - ``wacc``
+     - the tile port's 69 control registers fixed under ``tile_ready`` during timing-driven placement (commit af4fd41)
+     - +34.9 (ideal clocks)
+     - 0
+     - +19.7
+     - -
+     - -
+     - 69.1%
+     - top_route_4.rst
+   * - top-grt-5
+     - ``wacc``
+     - global route; budgets read again after the balance passes
+     - -175.1
+     - -1,038
+     - -82.6
+     - 0
+     - -
+     - 69.7%
+     - top_route_4.rst
+   * - top-route-4
+     - ``wacc``
+     - detailed route, budgets from the extraction
+     - +1.5
+     - 0
+     - -68.1 (FF)
+     - 0
+     - 0 (router)
+     - 69.7%
+     - top_route_4.rst
 
 The layout pictures are ``wacc_place.png`` (the block after detailed
 placement, slices as their abstracts), ``wacc_slice_cts.png`` (the slice
 after its clock tree), ``wacc_cts.png`` (the block after its clock tree), ``wacc_slice_route.png`` (the routed slice, slice-route-4) and
-``wacc_route.png`` (the routed block, top-route-3).
+``wacc_route.png`` (the routed block, top-route-4).

@@ -28,8 +28,13 @@ signed off (SIGNOFF PASS, 28 checks), the top is not. The slice figures below
 come from slice-signoff-6, a sign-off run on the same scripts' slice built by
 hand, and agree with make-signoff-3. The top figures come from
 make-signoff-3 and from top-signoff-2 (commit 9ecc83d, the top routed on the
-slice's earlier views). The top's third pass (top-route-3, commit a5e574a) is
-routed but not yet through its fix stage or a full sign-off run. CI passed at
+slice's earlier views). Since commit 039c2e6 the flow reads the port budgets
+after its parasitics, as sign-off does, and since af4fd41 the tile port's
+control registers are placed under `tile_ready`: the fourth pass of the top
+(top-route-4) reads setup +1.5 ps on its own extraction after detailed routing,
+where the third read -136.3 ps, and is not yet through its fix stage or a
+sign-off run. The slice built by the current scripts (slice-7) misses port
+skew (59.2 ps); the top is built on the signed-off slice-eco-2. CI passed at
 commits a5e574a (16 min 31 s), 9510e37 (18 min 51 s) and 82a5a1d
 (19 min 12 s).
 
@@ -77,23 +82,28 @@ timing), each shown failing on a bad input.
 Open (the sign-off misses stand in signoff/pending with their figures):
 
 - the top's setup at SS. make-signoff-3 misses by 199.2 ps on 555 endpoints,
-  all from `tile_ready`, whose input delay counts from the registers' mean
-  clock arrival. The tile buffer's state and the slot counter sit at the west
-  end beside the register file, on a clone of the merge gate's tree that
-  clocks them about 200 ps before that mean, 290 um from the tile pins.
-  top-route-3 brings `tile_ready` to the middle of the tile pins and moves
-  early port registers to later taps; read by sign-off without its fix stage
-  (top-signoff-3p) it misses by 137.0 ps on 508 endpoints (*Top routing, third
-  pass*). Its fix stage pads that clone's leaves by 86 ps but has not yet run
-  to its end, and the flow's own extraction reads the top's setup far better
-  than sign-off's (+20.9 ps on top-route-3);
-- the top's port skew (59.9 ps; 96.3 ps on top-route-3, from the same west
-  clone), clock-pin slew at TT (97.0 ps on 19 merge-tree pins, where leaf
-  nets detour round the tile-buffer macros; within the limit on top-route-3)
-  and 116 signal pins over the slew limit at SS (23 on top-route-3), which the
-  new fix stage is built to repair;
-- hold at the top is repaired by the fix stage alone: make-signoff-3 passes
-  (+2.7 ps at FF), top-route-3 has not had its fix stage;
+  all from `tile_ready`. Two causes were found (*Top routing, fourth pass*):
+  the flow picked the register that the port budgets count from before it had
+  any parasitics (on top-route-3 a register 204 ps before the extracted mean),
+  so it read `tile_ready` +20.9 ps where sign-off read -137.0 ps; and the
+  placer drew the tile port's control registers 280 um from `tile_ready`. With
+  both fixed, top-route-4 reads +1.5 ps after detailed routing on its own
+  extraction, which now agrees with sign-off's reading (-136.3 against
+  -137.0 ps on top-route-3). Its fix stage (top-eco-5) and a full sign-off run
+  have not ended;
+- hold at the top: every input needs about 50 ps of delay at FF, since the
+  5% derates apart at launch and capture cost about 10% of the top's 850 ps
+  insertion delay on port paths. The fix stage of top-route-3 needed 3,302
+  buffers, and its detailed routing did not settle (top-eco-4, stopped).
+  top-eco-5's hold repair stopped at -28.6 ps before its reroute, worst into
+  the output register `u_output_queue.tile_data[1]` (RSZ-0064, unable to
+  repair all hold checks within the margin);
+- the top's port skew (59.9 ps), clock-pin slew at TT (97.0 ps on 19
+  merge-tree pins) and 116 signal pins over the slew limit at SS in
+  make-signoff-3, which the fix stage is built to repair;
+- the slice built by the current scripts (slice-7) misses port skew: 59.2 ps
+  against 50 ps, since the fix stage's move of late port registers to earlier
+  taps underestimates its buffers' delay on long wires;
 - the floorplan check on the finished top: 0.703 of the core against its own
   bound of 0.70;
 - flat timing in make-signoff-3: setup -219.0 ps at SS on the tile port and
