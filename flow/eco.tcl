@@ -223,6 +223,15 @@ if {[llength [info procs level_clock_fixes]] && !$eco_clock_fixes_with_repair} {
   route_changes $snapshot
 }
 
+# a second clock round on the first one's extraction, where the level has one
+if {[llength [info procs level_clock_fixes_measured]] && !$eco_clock_fixes_with_repair} {
+  set snapshot [placement_snapshot]
+  global_route -start_incremental
+  level_clock_fixes_measured
+  legalize_changes $snapshot
+  route_changes $snapshot
+}
+
 # slew and capacitance, then setup where the level asks for it, then hold
 if {![info exists eco_repair_rounds]} {
   set eco_repair_rounds 1

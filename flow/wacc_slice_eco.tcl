@@ -145,6 +145,54 @@ proc advance_sram_clocks {taps} {
   }
 }
 
+# Once the first clock round is routed and extracted, a moved buffer whose port registers are still
+# late is fed from an earlier tap, chosen by the stage delay that the extraction measured, wire
+# included. In slice-7 the stage took up to 70.4 ps against the 25 ps allowed for in the first
+# round, which left port skew at 59.2 ps.
+proc retap_late_port_buffers {taps} {
+  global port_skew_allowed port_register_offset port_tap_reach
+  set mean [mean_clock_arrival clk slow]
+  set late [dict create]
+  foreach inst [port_registers] {
+    set iterm [$inst findITerm CLK]
+    if {[clock_arrival [iterm_pin $iterm]] > $mean + $port_skew_allowed} {
+      dict lappend late [[$iterm getNet] getName] $iterm
+    }
+  }
+  dict for {net_name sinks} $late {
+    set buffer [[net_driver [[ord::get_db_block] findNet $net_name]] getInst]
+    if {![string match clock_eco_* [$buffer getName]]} {
+      puts "[llength $sinks] late port registers of $net_name are on the tree's own leaf and stay"
+      continue
+    }
+    set input [$buffer findITerm A]
+    set input_arrival [clock_arrival [iterm_pin $input]]
+    set sum 0.0
+    foreach sink $sinks {
+      set sum [expr {$sum + [clock_arrival [iterm_pin $sink]]}]
+    }
+    set arrival [expr {$sum / [llength $sinks]}]
+    set stage [expr {$arrival - $input_arrival}]
+    set wanted [expr {$mean + $port_register_offset - $stage}]
+    set tap [best_tap $taps [iterm_location $input] $wanted $port_tap_reach \
+      [list [[$input getNet] getName] $net_name]]
+    if {$tap eq "" || [lindex $tap 2] > $input_arrival - 5.0} {
+      puts [format "%s: %d port registers at %.1f ps (stage %.1f ps) have no earlier tap" \
+        [$buffer getName] [llength $sinks] $arrival $stage]
+      continue
+    }
+    lassign $tap tap_location source tap_arrival
+    $input disconnect
+    $input connect $source
+    puts [format "%s: %d port registers at %.1f ps (stage %.1f ps, mean %.1f ps) move to %s (tap at %.1f ps)" \
+      [$buffer getName] [llength $sinks] $arrival $stage $mean [$source getName] $tap_arrival]
+  }
+}
+
+proc level_clock_fixes_measured {} {
+  retap_late_port_buffers [clock_taps]
+}
+
 proc level_clock_fixes {} {
   set taps [clock_taps]
   advance_sram_clocks $taps
