@@ -411,12 +411,22 @@ Hold is at the same corner. A dash is a figure that the stage does not give.
      - top_route_4.rst
    * - slice-7b
      - ``wacc_slice``
-     - slice-7's fix stage with one new buffer a tap (not kept); port skew 61.5 ps, every other check passes
+     - slice-7's fix stage with one new buffer a tap (not kept); port skew 61.5 ps; every other check that ended passes, drc and routing were stopped
      - +6.6 (flow)
      - 0
      - +13.1 (flow)
      - 0
      - 0 (router)
+     - -
+     - top_route_4.rst
+   * - slice-7c
+     - ``wacc_slice``
+     - slice-7's fix stage with a second clock round on measured stage delays; SIGNOFF PASS (28 checks), port skew 36.2 ps
+     - +6.4 (flow); +6.4 (sign-off)
+     - 0
+     - +12.1 (flow and sign-off, FF)
+     - 0
+     - 0 (router); drc passes
      - -
      - top_route_4.rst
    * - top-place-5

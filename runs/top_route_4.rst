@@ -141,10 +141,25 @@ A trial that lets each tap feed one new buffer (slice-7b, fix stage rerun,
 not kept) spread the groups over 17 taps, but the late groups then took taps
 up to 22 ps later than wanted: port skew 61.5 ps, 21 of 884 registers over
 (``g_lane[3].u_lane.products_s0[27]`` at 310.9 ps, on a buffer whose nine
-sinks span 29 um). Hold at FF rose to +13.1 ps. The move to earlier taps needs
-to judge each tap by the arrival that its buffer will give, wire included;
-until then the slice of the current scripts misses port skew, and the top is
-built on the views of slice-eco-2, which is signed off.
+sinks span 29 um). Hold at FF rose to +13.1 ps. Every other check that ended
+passed; drc and routing were stopped. The move to earlier taps needs
+to judge each tap by the arrival that its buffer will give, wire included.
+
+The fix stage now takes a second clock round on the first round's extraction
+(slice-7c, commit 76743fe): a moved buffer whose port registers are still
+more than 30 ps past the mean is fed from the tap that makes up for the stage
+delay that the extraction measured. After the first round all 17 groups were
+late, at 283.5 to 310.7 ps against a mean of 249.1 ps, with stage delays of
+30.5 to 48.8 ps; the second round moved all 17 buffers to taps 222.5 to
+232.9 ps, and two registers on a leaf of the tree itself stayed::
+
+   clock_eco_6: 9 port registers at 310.7 ps (stage 48.8 ps, mean 249.1 ps) move to net8523 (tap at 222.5 ps)
+
+slice-7c then signed off: SIGNOFF PASS, 28 checks passed, port skew 36.2 ps,
+setup +6.4 ps at SS, hold +12.1 ps at FF, IR drop 0.44% at 69.9 mW, 30,316
+placed cells. Its fix stage took 4,379 s with the second round and the repair
+round, on four threads beside the top's fix stage. The top of this pass is
+still built on the views of slice-eco-2.
 
 Fix stage (top-eco-5)
 ---------------------

@@ -33,10 +33,11 @@ after its parasitics, as sign-off does, and since af4fd41 the tile port's
 control registers are placed under `tile_ready`: the fourth pass of the top
 (top-route-4) reads setup +1.5 ps on its own extraction after detailed routing,
 where the third read -136.3 ps, and is not yet through its fix stage or a
-sign-off run. The slice built by the current scripts (slice-7) misses port
-skew (59.2 ps); the top is built on the signed-off slice-eco-2. CI passed at
-commits a5e574a (16 min 31 s), 9510e37 (18 min 51 s) and 82a5a1d
-(19 min 12 s).
+sign-off run. The slice built from its sources by the scripts of commit
+76743fe (slice-7c) is signed off (SIGNOFF PASS, 28 checks); the top of the
+fourth pass is built on the views of the earlier signed-off slice-eco-2. CI
+passed at commits 9510e37 (18 min 51 s), 82a5a1d (19 min 12 s) and 6d2ef6b
+(17 min 33 s).
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -44,8 +45,8 @@ commits a5e574a (16 min 31 s), 9510e37 (18 min 51 s) and 82a5a1d
 | throughput, final passes | 36 products a cycle | 36.0 | bench `+test=workload`, CI |
 | coverage | 90% of lines and branches | 99.5% of lines, 99.4% of branches (block); 100% and 100% (slice) | CI, slice-signoff-6 |
 | mutants caught | 85% of 30, 70% of 20 in control | 96.7%, 85% | CI, slice-signoff-6 |
-| slice setup and hold, every corner | slack of at least 0 | setup +6.7 ps at SS, hold +10.1 ps at FF | slice-signoff-6 (SIGNOFF PASS); make-signoff-3 (SIGNOFF PASS) |
-| slice port skew | at most 50 ps | 45.1 ps at SS | slice-signoff-6 |
+| slice setup and hold, every corner | slack of at least 0 | setup +6.4 ps at SS, hold +12.1 ps at FF (slice-signoff-6: +6.7 and +10.1 ps) | slice-7c (SIGNOFF PASS, current scripts); slice-signoff-6 and make-signoff-3 (SIGNOFF PASS) |
+| slice port skew | at most 50 ps | 36.2 ps at SS (slice-7, before the fix stage's second clock round: 59.2 ps) | slice-7c; slice-signoff-6: 45.1 ps |
 | top setup and hold | slack of at least 0 | setup -199.2 ps at SS on 555 endpoints (`tile_ready` into the tile buffer and the output queue), hold +2.7 ps at FF; top-signoff-2: setup -33.5 ps on 119 endpoints, hold -0.65 ps | make-signoff-3, top-signoff-2 |
 | top port skew, clock slew | at most 50 ps, 60 ps | 59.9 ps at SS; 97.0 ps at TT on 19 clock pins (top-signoff-2: 51.1 ps and 137.3 ps) | make-signoff-3 |
 | flat timing, SS and FF | slack of at least 0 | SS func: setup -219.0 ps, hold +11.0 ps; FF func: setup +88.7 ps, hold -4.0 ps; shift: setup +403.7 ps (SS) and +593.6 ps (FF), hold +11.0 ps (SS) and -4.0 ps (FF) | `make check-flat-timing` in make-signoff-3 |
@@ -101,9 +102,9 @@ Open (the sign-off misses stand in signoff/pending with their figures):
 - the top's port skew (59.9 ps), clock-pin slew at TT (97.0 ps on 19
   merge-tree pins) and 116 signal pins over the slew limit at SS in
   make-signoff-3, which the fix stage is built to repair;
-- the slice built by the current scripts (slice-7) misses port skew: 59.2 ps
-  against 50 ps, since the fix stage's move of late port registers to earlier
-  taps underestimates its buffers' delay on long wires;
+- the top of the fourth pass is built on the views of slice-eco-2, not on
+  those of slice-7c, which the current scripts build; a clean `make signoff`
+  on the current scripts (about 5.5 hours) has not run;
 - the floorplan check on the finished top: 0.703 of the core against its own
   bound of 0.70;
 - flat timing in make-signoff-3: setup -219.0 ps at SS on the tile port and
