@@ -170,4 +170,9 @@ early port registers to later taps (15 of them on the merge gate's tree) and
 padded 16 of that tree's leaves by 25 to 38 ps. Setup repair started at -12.0 ps and ended at
 +1.3 ps. Hold repair started at -73.8 ps on 6,080 endpoints and stopped at
 -28.6 ps (RSZ-0064), worst into ``u_output_queue.tile_data[1]``. The round
-left 12,027 new or resized cells and 28,179 nets to reroute.
+left 12,027 new or resized cells and 28,179 nets to reroute. Its incremental
+global route, which runs on one thread, had not ended after two hours, where
+top-eco-4's route of 34,515 nets had taken about 35 minutes, so top-route-4
+has had no fix stage and no sign-off run. The top's hold repair, which its
+global routing leaves to this stage, has to move ahead of detailed routing, or
+the incremental route has to give way to one of the whole top.

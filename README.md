@@ -36,8 +36,8 @@ where the third read -136.3 ps, and is not yet through its fix stage or a
 sign-off run. The slice built from its sources by the scripts of commit
 76743fe (slice-7c) is signed off (SIGNOFF PASS, 28 checks); the top of the
 fourth pass is built on the views of the earlier signed-off slice-eco-2. CI
-passed at commits 9510e37 (18 min 51 s), 82a5a1d (19 min 12 s) and 6d2ef6b
-(17 min 33 s).
+passed at commits 82a5a1d (19 min 12 s), 6d2ef6b (17 min 33 s) and 9b83480
+(21 min 40 s).
 
 | target | specification | measured | run |
 |---|---|---|---|
