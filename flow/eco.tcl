@@ -164,6 +164,11 @@ proc route_changes {snapshot} {
   global build eco_round router_violations
   set nets [touched_nets $snapshot]
   puts "eco round $eco_round: [llength [changed_cells $snapshot]] new or resized cells, [llength $nets] nets to reroute"
+  if {[full_reroute]} {
+    reroute_level
+    finish_round
+    return
+  }
   if {$::eco_reroute_neighbours && [llength $nets]} {
     set nets [lsort -unique [concat $nets [neighbour_nets [changed_cells $snapshot] 0.5]]]
     puts "eco round $eco_round: [llength $nets] nets to reroute with the changed cells' neighbours"
@@ -196,6 +201,51 @@ proc route_changes {snapshot} {
     global_route -end_incremental
     detailed_route -output_drc $build/5_3_eco_drc_$eco_round.rpt -droute_end_iter 64 -verbose 1
   }
+  finish_round
+}
+
+# Rounds that the level lists in eco_full_reroute_rounds reroute every signal net: the global router
+# from scratch, then the detailed router on its guides, as the routing stages do. The top's hold
+# repair on top-route-4 inserted 11,949 buffers, whose incremental global route of 28,179 nets ran
+# for over two hours on one thread without ending (top-eco-5), and the incremental detailed route of
+# top-eco-4's 34,515 nets still had 3,305 violations after six passes, where the whole top routes
+# clean in under an hour.
+if {![info exists eco_full_reroute_rounds]} {
+  set eco_full_reroute_rounds {}
+}
+proc full_reroute {} {
+  expr {$::eco_round in $::eco_full_reroute_rounds}
+}
+
+# A round opens an incremental global route unless it reroutes the whole level.
+proc start_round {} {
+  if {![full_reroute]} {
+    global_route -start_incremental
+  }
+}
+
+proc reroute_level {} {
+  global build eco_round
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr count
+    }
+  }
+  puts "eco round $eco_round: rerouting the whole level, $count routed nets cleared"
+  pin_access
+  global_route -congestion_iterations 50 -congestion_report_file $build/5_3_eco_congestion_$eco_round.rpt -verbose
+  detailed_route -output_drc $build/5_3_eco_drc_$eco_round.rpt -droute_end_iter 64 -drc_report_iter_step 10 -verbose 1
+}
+
+# Count the router's violations, then extract the routed round and read its parasitics.
+proc finish_round {} {
+  global build eco_round router_violations
   set router_violations [drt::detailed_route_num_drvs]
   if {$router_violations > 0} {
     error "detailed routing of round $eco_round ends with $router_violations violations"
@@ -217,7 +267,7 @@ if {![info exists eco_clock_fixes_with_repair]} {
 }
 if {[llength [info procs level_clock_fixes]] && !$eco_clock_fixes_with_repair} {
   set snapshot [placement_snapshot]
-  global_route -start_incremental
+  start_round
   level_clock_fixes
   legalize_changes $snapshot
   route_changes $snapshot
@@ -226,7 +276,7 @@ if {[llength [info procs level_clock_fixes]] && !$eco_clock_fixes_with_repair} {
 # a second clock round on the first one's extraction, where the level has one
 if {[llength [info procs level_clock_fixes_measured]] && !$eco_clock_fixes_with_repair} {
   set snapshot [placement_snapshot]
-  global_route -start_incremental
+  start_round
   level_clock_fixes_measured
   legalize_changes $snapshot
   route_changes $snapshot
@@ -241,13 +291,16 @@ if {![info exists eco_setup_repair]} {
 }
 for {set round 0} {$round < $eco_repair_rounds} {incr round} {
   set snapshot [placement_snapshot]
-  global_route -start_incremental
+  start_round
   if {$round == 0 && $eco_clock_fixes_with_repair} {
     level_clock_fixes
   }
   repair_design
   if {$eco_setup_repair} {
     repair_timing -setup -skip_buffer_removal
+  }
+  if {[llength [info procs level_hold_fixes]]} {
+    level_hold_fixes
   }
   repair_timing -hold -hold_margin $eco_hold_margin
   legalize_changes $snapshot

@@ -1,18 +1,153 @@
 source flow/wacc_clock_fixes.tcl
 
-# One round of repair, with setup, takes the clock fixes too, since each detailed route of the
-# whole top takes over ten minutes.
-set eco_repair_rounds 1
+# The first round of repair, with setup, takes the clock fixes too, and reroutes the whole top: its
+# hold repair inserted 11,949 buffers on top-route-4 (mostly on the product ports' paths into the
+# column skid registers, which the derates put 50 to 90 ps behind the budgets' reference register at
+# FF). The second round mends what the new routes moved, on an incremental route.
+set eco_repair_rounds 2
 set eco_setup_repair 1
 set eco_clock_fixes_with_repair 1
+set eco_full_reroute_rounds {0}
 # Rerouting the changed cells' neighbours as well took the reroute of top-eco-4 from 27,107 nets
 # to 34,515, and its detailed routing fell only slowly; their nets are rerouted only after a pin
 # without access (DRT-1231).
 set eco_reroute_neighbours 0
 
+# Late port registers move to a buffer of their own on an earlier tap of their own gate's tree. On
+# top-route-4's extraction the port registers' mean was 825.1 ps at SS, with column 0's skid
+# registers up to 890.1 ps and two of the idle control's slice enables at 988.3 ps; the delay
+# chains balance whole groups, so single late leaves stay late.
+proc advance_late_port_registers {taps} {
+  global port_skew_allowed port_buffer_delay port_tap_reach eco_clock_buffer
+  set registers {}
+  set arrivals [dict create]
+  set sum 0.0
+  foreach inst [port_registers] {
+    set iterm [$inst findITerm CLK]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set arrival [clock_arrival [iterm_pin $iterm]]
+    if {$arrival eq ""} {
+      continue
+    }
+    lappend registers $inst
+    dict set arrivals [$inst getName] $arrival
+    set sum [expr {$sum + $arrival}]
+  }
+  set mean [expr {$sum / [llength $registers]}]
+
+  set late [dict create]
+  foreach inst $registers {
+    if {[dict get $arrivals [$inst getName]] > $mean + $port_skew_allowed} {
+      set iterm [$inst findITerm CLK]
+      dict lappend late [[$iterm getNet] getName] $iterm
+    }
+  }
+  set used {}
+  set wanted [expr {$mean - $port_buffer_delay}]
+  dict for {net_name sinks} $late {
+    set sum 0.0
+    foreach iterm $sinks {
+      set sum [expr {$sum + [dict get $arrivals [[$iterm getInst] getName]]}]
+    }
+    set arrival [expr {$sum / [llength $sinks]}]
+    set location [centroid $sinks]
+    set domain [clock_domain [[lindex $sinks 0] getNet]]
+    set own_taps [lmap tap $taps { expr {[clock_domain [lindex $tap 1]] eq $domain ? $tap : [continue]} }]
+    # registers past the specification's 50 ps may reach twice as far for a tap
+    set reaches [list $port_tap_reach]
+    if {$arrival > $mean + 45.0} {
+      lappend reaches [expr {2 * $port_tap_reach}]
+    }
+    foreach reach $reaches {
+      set tap [best_tap $own_taps $location $wanted $reach [concat [list $net_name] $used [dict keys $late]]]
+      if {$tap ne "" && abs([lindex $tap 2] - $wanted) <= $port_skew_allowed / 2.0} {
+        break
+      }
+    }
+    if {$tap eq "" || abs([lindex $tap 2] - $wanted) > $port_skew_allowed / 2.0} {
+      puts [format "%d late port registers of %s at %.1f ps (mean %.1f ps) have no earlier tap within %d um" \
+        [llength $sinks] $net_name $arrival $mean $reach]
+      continue
+    }
+    lassign $tap tap_location source tap_arrival
+    lappend used [$source getName]
+    set buffer [add_tap_buffer $eco_clock_buffer $source $sinks $location]
+    puts [format "%d late port registers of %s at %.1f ps below %s move to %s on %s (tap at %.1f ps)" \
+      [llength $sinks] $net_name $arrival $domain [$buffer getName] [$source getName] $tap_arrival]
+  }
+}
+
 proc level_clock_fixes {} {
   split_slow_leaves
-  delay_early_port_registers [clock_taps]
+  set taps [clock_taps]
+  delay_early_port_registers $taps
+  advance_late_port_registers $taps
+}
+
+# Hold at an endpoint whose own setup slack cannot take the delay goes onto the last gate's input
+# on the short path, where the setup slack through that pin allows it. On top-route-4,
+# u_output_queue.tile_data[353] missed hold by 9.1 ps from skid_data[353] through its AO222, with
+# 59.1 ps of setup at the register (tile_ready's select path) and 738.8 ps through the skid input.
+set hold_side_buffer BUFx2_ASAP7_75t_R
+set hold_side_stage 8.0
+proc delay_hold_side_inputs {margin} {
+  global hold_side_buffer hold_side_stage
+  set block [ord::get_db_block]
+  set ends [find_timing_paths -path_delay min -corner fast -group_path_count 100000 -endpoint_path_count 1 \
+    -slack_max $margin]
+  # The path ends are read before any slack query, which searches again and frees them.
+  set found {}
+  foreach end $ends {
+    set pins [[$end path] pins]
+    if {[llength $pins] >= 3} {
+      lappend found [list [expr {[$end slack] * 1e12}] [lrange $pins 0 2]]
+    }
+  }
+  set delayed [dict create]
+  set index 0
+  foreach entry $found {
+    lassign $entry slack pins
+    set endpoint [get_full_name [lindex $pins 0]]
+    set output [get_full_name [lindex $pins 1]]
+    set input [get_full_name [lindex $pins 2]]
+    if {[file dirname $output] ne [file dirname $input]} {
+      continue
+    }
+    set need [expr {$margin - $slack}]
+    set endpoint_setup [get_property [lindex $pins 0] slack_max]
+    if {$endpoint_setup > 3.0 * $need} {
+      continue
+    }
+    set input_setup [get_property [lindex $pins 2] slack_max]
+    if {$input_setup < 3.0 * $need + 20.0 || [dict exists $delayed $input]} {
+      continue
+    }
+    set pin [lindex $pins 2]
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || $iterm eq "" || [[[$iterm getInst] getMaster] isSequential]} {
+      continue
+    }
+    set stages [expr {int(ceil($need / $hold_side_stage))}]
+    set location [iterm_location $iterm]
+    for {set k 0} {$k < $stages} {incr k} {
+      while {[$block findInst hold_side_$index] ne "NULL"} {
+        incr index
+      }
+      insert_buffer -buffer_cell $hold_side_buffer -net [[$iterm getNet] getName] \
+        -load_pins [list $pin] -location $location -buffer_name hold_side_$index -net_name hold_side_${index}_net
+    }
+    dict set delayed $input $stages
+    puts [format "%s: hold %.1f ps, setup %.1f ps; %d stages ahead of %s (setup %.1f ps through it)" \
+      $endpoint $slack $endpoint_setup $stages $input $input_setup]
+  }
+  puts "[dict size $delayed] short-path inputs delayed"
+}
+
+proc level_hold_fixes {} {
+  global eco_hold_margin
+  delay_hold_side_inputs $eco_hold_margin
 }
 
 source flow/eco.tcl
