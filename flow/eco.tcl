@@ -261,6 +261,89 @@ proc finish_round {} {
   incr eco_round
 }
 
+# Clock nets that a whole-level reroute took far round are routed again on their own, before any
+# repair reads their delay. In top-eco-6 the global router's congestion passes sent
+# clknet_3_0_0_clock_head_merge_net12240, whose pins span 62.8 um, over 562.6 um of wire (three M7
+# runs to the die's south edge and back), which put 190 ps at FF into the buffer of the port
+# registers below it and 142 ps of hold misses on them. Each such net is marked for the incremental
+# router by reconnecting its driver, and loses its detailed wires.
+# routed length of a net's wires in database units, from its wire's paths
+proc wire_length {net} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin [$net getWire]
+  set length 0
+  set previous {}
+  while 1 {
+    set op [$decoder next]
+    if {$op == $odb::dbWireDecoder_END_DECODE} {
+      break
+    }
+    if {$op == $odb::dbWireDecoder_PATH || $op == $odb::dbWireDecoder_JUNCTION || $op == $odb::dbWireDecoder_SHORT} {
+      set previous {}
+    } elseif {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+      set point [lrange [$decoder getPoint] 0 1]
+      if {[llength $previous]} {
+        incr length [expr {abs([lindex $point 0] - [lindex $previous 0]) + abs([lindex $point 1] - [lindex $previous 1])}]
+      }
+      set previous $point
+    }
+  }
+  return $length
+}
+
+proc detoured_clock_nets {} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      if {$found} {
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    if {[llength $xs] < 2} {
+      continue
+    }
+    set units [[ord::get_db_block] getDbUnitsPerMicron]
+    set span [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $units}]
+    set length [expr {double([wire_length $net]) / $units}]
+    if {$length > 2.0 * ($span + 20.0)} {
+      puts [format "clock net %s: %.1f um of wire for pins spanning %.1f um" [$net getName] $length $span]
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+proc reroute_detoured_clock_nets {} {
+  global build eco_round
+  set nets [detoured_clock_nets]
+  puts "eco round $eco_round: [llength $nets] detoured clock nets to reroute"
+  if {[llength $nets] == 0} {
+    return
+  }
+  global_route -start_incremental
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        $iterm disconnect
+        $iterm connect $net
+      }
+    }
+    odb::dbWire_destroy [$net getWire]
+  }
+  global_route -end_incremental -congestion_report_file $build/5_3_eco_congestion_$eco_round.rpt
+  detailed_route -output_drc $build/5_3_eco_drc_$eco_round.rpt -droute_end_iter 64 -verbose 1
+  finish_round
+  detoured_clock_nets
+}
+
 # level clock-tree fixes, in a round of their own unless the level takes them with the first repair
 if {![info exists eco_clock_fixes_with_repair]} {
   set eco_clock_fixes_with_repair 0
@@ -304,7 +387,11 @@ for {set round 0} {$round < $eco_repair_rounds} {incr round} {
   }
   repair_timing -hold -hold_margin $eco_hold_margin
   legalize_changes $snapshot
+  set whole_level [full_reroute]
   route_changes $snapshot
+  if {$whole_level} {
+    reroute_detoured_clock_nets
+  }
 }
 
 global_connect
