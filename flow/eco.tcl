@@ -339,7 +339,30 @@ proc reroute_detoured_clock_nets {} {
     odb::dbWire_destroy [$net getWire]
   }
   global_route -end_incremental -congestion_report_file $build/5_3_eco_congestion_$eco_round.rpt
-  detailed_route -output_drc $build/5_3_eco_drc_$eco_round.rpt -droute_end_iter 64 -verbose 1
+  # once more after a pin without access (top-eco-6b stopped there), with the nets of every cell
+  # within 3 um of the rerouted nets' cells
+  if {[catch {detailed_route -output_drc $build/5_3_eco_drc_$eco_round.rpt -droute_end_iter 64 -verbose 1} message]} {
+    if {![string match *DRT-1231* $message]} {
+      error $message
+    }
+    set cells {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        lappend cells [$iterm getInst]
+      }
+    }
+    set wider [neighbour_nets [lsort -unique $cells] 3.0]
+    puts "eco round $eco_round: $message, rerouting the [llength $wider] nets within 3 um of the clock nets' cells"
+    global_route -start_incremental
+    foreach net $wider {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $build/5_3_eco_drc_$eco_round.rpt -droute_end_iter 64 -verbose 1
+  }
   finish_round
   detoured_clock_nets
 }

@@ -459,6 +459,66 @@ Hold is at the same corner. A dash is a figure that the stage does not give.
      - 0 (router)
      - 69.7%
      - top_route_4.rst
+   * - top-place-6
+     - ``wacc``
+     - detailed placement on slice-7c's views (scripts of commit 615901e)
+     - -11.5
+     - -22
+     - +19.6
+     - -
+     - -
+     - 69.1%
+     - top_eco_6.rst
+   * - top-grt-6
+     - ``wacc``
+     - global route
+     - -256.7
+     - -6,806
+     - -93.2
+     - 0
+     - -
+     - 69.7%
+     - top_eco_6.rst
+   * - top-route-5
+     - ``wacc``
+     - detailed route, extracted; worst path from a register six wire-repair buffers below its leaf
+     - -126.5
+     - -5,982
+     - -62.8 (FF)
+     - 0
+     - 0 (router)
+     - 69.7%
+     - top_eco_6.rst
+   * - top-eco-6
+     - ``wacc``
+     - fix stage on top-route-4: first round rerouted the whole top (12,041 cells changed), second round incremental; one clock net detoured 562.6 um
+     - -63.6
+     - -4,638
+     - -104.4 (FF)
+     - 0
+     - 0 (router)
+     - 70.4%
+     - top_eco_6.rst
+   * - top-eco-6b
+     - ``wacc``
+     - the fix stage's clock round for the four detoured clock nets of top-eco-6; stopped in detailed routing at DRT-1231
+     - -
+     - -
+     - -
+     - -
+     - stopped
+     - -
+     - top_eco_6.rst
+   * - top-signoff-6
+     - ``wacc``
+     - full sign-off run on top-eco-6 (slice-eco-2 in the same folder, without its own run)
+     - -63.9
+     - -4,713
+     - -104.4 (FF)
+     - 0
+     - drc and lvs pass
+     - 70.4%
+     - top_eco_6.rst
 
 The layout pictures are ``wacc_place.png`` (the block after detailed
 placement, slices as their abstracts), ``wacc_slice_cts.png`` (the slice

@@ -27,17 +27,24 @@ from a clean checkout at commit 94d5e8c (make-signoff-3): the slice it built is
 signed off (SIGNOFF PASS, 28 checks), the top is not. The slice figures below
 come from slice-signoff-6, a sign-off run on the same scripts' slice built by
 hand, and agree with make-signoff-3. The top figures come from
-make-signoff-3 and from top-signoff-2 (commit 9ecc83d, the top routed on the
-slice's earlier views). Since commit 039c2e6 the flow reads the port budgets
+make-signoff-3, from top-signoff-2 (commit 9ecc83d, the top routed on the
+slice's earlier views) and from top-signoff-6 (top-route-4 through the fix
+stage's whole-level reroute and second round of commit 549f1e2, without
+that commit's late-register and short-path procedures; its run folder held no sign-off run of the
+slice, so its power and IR figures leave out the slices' load and are not
+used). Since commit 039c2e6 the flow reads the port budgets
 after its parasitics, as sign-off does, and since af4fd41 the tile port's
 control registers are placed under `tile_ready`: the fourth pass of the top
 (top-route-4) reads setup +1.5 ps on its own extraction after detailed routing,
 where the third read -136.3 ps, and is not yet through its fix stage or a
 sign-off run. The slice built from its sources by the scripts of commit
 76743fe (slice-7c) is signed off (SIGNOFF PASS, 28 checks); the top of the
-fourth pass is built on the views of the earlier signed-off slice-eco-2. CI
-passed at commits 82a5a1d (19 min 12 s), 6d2ef6b (17 min 33 s) and 9b83480
-(21 min 40 s).
+fourth pass is built on the views of the earlier signed-off slice-eco-2. The top's fix stage has rerouted the whole top since
+commit 549f1e2: on top-route-4 it routed clean (top-eco-6), and a full
+sign-off run read it (top-signoff-6, below); the top of the current scripts on
+slice-7c's views reached detailed routing (top-route-5) and not its fix stage.
+CI passed at commits 6d2ef6b (17 min 33 s), 9b83480 (21 min 40 s) and 9ecab4f
+(23 min 33 s).
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -47,8 +54,8 @@ passed at commits 82a5a1d (19 min 12 s), 6d2ef6b (17 min 33 s) and 9b83480
 | mutants caught | 85% of 30, 70% of 20 in control | 96.7%, 85% | CI, slice-signoff-6 |
 | slice setup and hold, every corner | slack of at least 0 | setup +6.4 ps at SS, hold +12.1 ps at FF (slice-signoff-6: +6.7 and +10.1 ps) | slice-7c (SIGNOFF PASS, current scripts); slice-signoff-6 and make-signoff-3 (SIGNOFF PASS) |
 | slice port skew | at most 50 ps | 36.2 ps at SS (slice-7, before the fix stage's second clock round: 59.2 ps) | slice-7c; slice-signoff-6: 45.1 ps |
-| top setup and hold | slack of at least 0 | setup -199.2 ps at SS on 555 endpoints (`tile_ready` into the tile buffer and the output queue), hold +2.7 ps at FF; top-signoff-2: setup -33.5 ps on 119 endpoints, hold -0.65 ps | make-signoff-3, top-signoff-2 |
-| top port skew, clock slew | at most 50 ps, 60 ps | 59.9 ps at SS; 97.0 ps at TT on 19 clock pins (top-signoff-2: 51.1 ps and 137.3 ps) | make-signoff-3 |
+| top setup and hold | slack of at least 0 | setup -63.9 ps at SS on 215 endpoints (worst from `tile_ready` into the output queue), hold -104.4 ps at FF on 23 endpoints (worst behind a clock net that the fix stage's reroute detoured); make-signoff-3: setup -199.2 ps, hold +2.7 ps | top-signoff-6 (top-eco-6 on top-route-4), make-signoff-3 |
+| top port skew, clock slew | at most 50 ps, 60 ps | 164.0 ps at SS (22 of 2,911 port registers); 89.6 ps at TT on 2 clock pins (make-signoff-3: 59.9 ps and 97.0 ps) | top-signoff-6 |
 | flat timing, SS and FF | slack of at least 0 | SS func: setup -219.0 ps, hold +11.0 ps; FF func: setup +88.7 ps, hold -4.0 ps; shift: setup +403.7 ps (SS) and +593.6 ps (FF), hold +11.0 ps (SS) and -4.0 ps (FF) | `make check-flat-timing` in make-signoff-3 |
 | partition starting utilization | 50% | slice 50.0% (block 68.4%) | slice and block floorplans, `make check-floorplan-*` |
 | channels between slices | at most 12 um | 12.0 um | top placement, `check-floorplan-wacc` |
@@ -57,8 +64,8 @@ passed at commits 82a5a1d (19 min 12 s), 6d2ef6b (17 min 33 s) and 9b83480
 | SLVT share of cells | at most 28% | 4.4% of the block's 159,334 cells (4.7% of 156,134 in top-eco-1) | `make check-slvt` in make-signoff-3 |
 | static IR drop | 1.5% per level | slice 0.44% at 69.8 mW; top 1.21% at 351.2 mW, the four slices' full load included | slice-signoff-6, make-signoff-3 |
 | idle standard-cell power | at most 15% of full load | 6.1% (6.68 mW idle, 110 mW at full load, TT, gate-level activity of the workload on the final netlists; the power report gives three significant figures) | `make check-idle-ratio` in make-signoff-3 |
-| routing | no overflow, no router violation | 0 and 0 at both levels | make-signoff-3, top-route-3 |
-| DRC, LVS | clean | drc and lvs pass at both levels | make-signoff-3 |
+| routing | no overflow, no router violation | 0 and 0 at both levels | make-signoff-3, top-eco-6 |
+| DRC, LVS | clean | drc and lvs pass at both levels | make-signoff-3, top-signoff-6 |
 | hardened slice judged at the top | levels passes | passes | make-signoff-3 |
 | scan shift | every chain of the final netlists | 21 chains, 0 of 200 bits wrong in each | `make check-scan-shift` in make-signoff-3 |
 
@@ -82,34 +89,32 @@ timing), each shown failing on a bad input.
 
 Open (the sign-off misses stand in signoff/pending with their figures):
 
-- the top's setup at SS. make-signoff-3 misses by 199.2 ps on 555 endpoints,
-  all from `tile_ready`. Two causes were found (*Top routing, fourth pass*):
-  the flow picked the register that the port budgets count from before it had
-  any parasitics (on top-route-3 a register 204 ps before the extracted mean),
-  so it read `tile_ready` +20.9 ps where sign-off read -137.0 ps; and the
-  placer drew the tile port's control registers 280 um from `tile_ready`. With
-  both fixed, top-route-4 reads +1.5 ps after detailed routing on its own
-  extraction, which now agrees with sign-off's reading (-136.3 against
-  -137.0 ps on top-route-3). Its fix stage (top-eco-5) and a full sign-off run
-  have not ended;
-- hold at the top: every input needs about 50 ps of delay at FF, since the
-  5% derates apart at launch and capture cost about 10% of the top's 850 ps
-  insertion delay on port paths. The fix stage of top-route-3 needed 3,302
-  buffers, and its detailed routing did not settle (top-eco-4, stopped).
-  top-eco-5's hold repair stopped at -28.6 ps before its reroute, worst into
-  the output register `u_output_queue.tile_data[1]` (RSZ-0064, unable to
-  repair all hold checks within the margin);
-- the top's port skew (59.9 ps), clock-pin slew at TT (97.0 ps on 19
-  merge-tree pins) and 116 signal pins over the slew limit at SS in
-  make-signoff-3, which the fix stage is built to repair;
-- the top of the fourth pass is built on the views of slice-eco-2, not on
-  those of slice-7c, which the current scripts build; a clean `make signoff`
-  on the current scripts (about 5.5 hours) has not run;
+- the top's timing in top-signoff-6, the full sign-off run of top-eco-6 (the
+  fix stage of commit 549f1e2's whole-level reroute, run on top-route-4):
+  setup -63.9 ps at SS on 215 endpoints, worst from `tile_ready` into the
+  output queue; hold -104.4 ps at FF on 23 endpoints, the worst behind one clock
+  net that the reroute took over 562.6 um of wire for pins spanning 62.8 um
+  (*Top fix stage, sixth pass*); port skew 164.0 ps at SS (two late slice
+  enables and registers below that net); clock-pin slew 89.6 ps at TT on 2
+  pins; 80 signal pins over the slew limit at SS. The round that reroutes
+  such clock nets (commit 9ecab4f) stopped at DRT-1231 on its first run
+  (top-eco-6b) and now retries as the other rounds do; it has not run to its
+  end;
+- hold at the top needs many buffers: every input path needs about 50 ps of
+  delay at FF, since the 5% derates apart at launch and capture cost about
+  10% of the top's insertion delay on port paths. top-eco-6's hold repair
+  inserted about 12,000 buffers, which the whole-level reroute now routes
+  clean in an hour;
+- the top of the current scripts on slice-7c's views (top-route-5) reads
+  setup -126.5 ps after detailed routing: a register six wire-repair buffers
+  below its leaf launches 180 ps after the output queue's slot counter
+  captures. Its fix stage has not run, and a clean `make signoff` on the
+  current scripts (about 5.5 hours) has not run;
 - the floorplan check on the finished top: 0.703 of the core against its own
-  bound of 0.70;
+  bound of 0.70 in make-signoff-3 (not run on top-eco-6);
 - flat timing in make-signoff-3: setup -219.0 ps at SS on the tile port and
-  hold -4.0 ps at FF from a slice's result register into the merge;
-- no full sign-off run has read the top of the current scripts;
+  hold -4.0 ps at FF from a slice's result register into the merge (not run on
+  top-eco-6);
 - the final revision (bias and ReLU), specified and modelled but not built.
 
 The design is not signed off at the top.
