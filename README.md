@@ -43,8 +43,8 @@ fourth pass is built on the views of the earlier signed-off slice-eco-2. The top
 commit 549f1e2: on top-route-4 it routed clean (top-eco-6), and a full
 sign-off run read it (top-signoff-6, below); the top of the current scripts on
 slice-7c's views reached detailed routing (top-route-5) and not its fix stage.
-CI passed at commits 6d2ef6b (17 min 33 s), 9b83480 (21 min 40 s) and 9ecab4f
-(23 min 33 s).
+CI passed at commits 9b83480 (21 min 40 s), 9ecab4f (23 min 33 s) and 35c4e4d
+(21 min 51 s).
 
 | target | specification | measured | run |
 |---|---|---|---|
