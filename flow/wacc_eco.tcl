@@ -79,11 +79,106 @@ proc advance_late_port_registers {taps} {
   }
 }
 
+# Any register that hangs far below its own tree's mean arrival moves to an earlier tap of that
+# tree. On top-route-5, u_issue.issued[1] and three registers beside it were clocked at 952.2 ps
+# (their tree's mean 821.9 ps) from a leaf 207 um east of them through six wire-repair buffers,
+# and launched that run's worst setup path (-126.5 ps). Clock gates are left where they are.
+set late_register_allowed 60
+proc advance_late_registers {taps} {
+  global late_register_allowed port_buffer_delay port_skew_allowed port_tap_reach eco_clock_buffer
+  set arrivals [dict create]
+  set members [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock] || [string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set iterm [$inst findITerm CLK]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set arrival [clock_arrival [iterm_pin $iterm]]
+    if {$arrival eq ""} {
+      continue
+    }
+    dict set arrivals [$inst getName] $arrival
+    dict lappend members [clock_domain [$iterm getNet]] $iterm
+  }
+  set used {}
+  dict for {domain iterms} $members {
+    set sum 0.0
+    foreach iterm $iterms {
+      set sum [expr {$sum + [dict get $arrivals [[$iterm getInst] getName]]}]
+    }
+    set mean [expr {$sum / [llength $iterms]}]
+    set late [dict create]
+    foreach iterm $iterms {
+      if {[dict get $arrivals [[$iterm getInst] getName]] > $mean + $late_register_allowed} {
+        dict lappend late [[$iterm getNet] getName] $iterm
+      }
+    }
+    puts [format "clock tree of %s: %d registers, mean arrival %.1f ps, %d more than %d ps late" \
+      $domain [llength $iterms] $mean [llength [concat {*}[dict values $late]]] $late_register_allowed]
+    set wanted [expr {$mean - $port_buffer_delay}]
+    set own_taps [lmap tap $taps { expr {[clock_domain [lindex $tap 1]] eq $domain ? $tap : [continue]} }]
+    dict for {net_name sinks} $late {
+      set sum 0.0
+      foreach iterm $sinks {
+        set sum [expr {$sum + [dict get $arrivals [[$iterm getInst] getName]]}]
+      }
+      set arrival [expr {$sum / [llength $sinks]}]
+      set location [centroid $sinks]
+      foreach reach [list $port_tap_reach [expr {2 * $port_tap_reach}]] {
+        set tap [best_tap $own_taps $location $wanted $reach [concat [list $net_name] $used [dict keys $late]]]
+        if {$tap ne "" && abs([lindex $tap 2] - $wanted) <= $port_skew_allowed / 2.0} {
+          break
+        }
+      }
+      if {$tap eq "" || abs([lindex $tap 2] - $wanted) > $port_skew_allowed / 2.0} {
+        puts [format "%d late registers of %s at %.1f ps have no earlier tap within %d um" \
+          [llength $sinks] $net_name $arrival $reach]
+        continue
+      }
+      lassign $tap tap_location source tap_arrival
+      lappend used [$source getName]
+      set old_net [[lindex $sinks 0] getNet]
+      set buffer [add_tap_buffer $eco_clock_buffer $source $sinks $location]
+      puts [format "%d late registers of %s at %.1f ps move to %s on %s (tap at %.1f ps)" \
+        [llength $sinks] $net_name $arrival [$buffer getName] [$source getName] $tap_arrival]
+      remove_unloaded_buffers $old_net
+    }
+  }
+}
+
+# Buffers left with no load after a move go, up the tree to the first net with other loads.
+proc remove_unloaded_buffers {net} {
+  set block [ord::get_db_block]
+  while {[llength [$net getBTerms]] == 0} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || [llength [$net getITerms]] > 1} {
+      return
+    }
+    set inst [$driver getInst]
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || [llength [$inst getITerms]] > 4} {
+      return
+    }
+    set upstream [$input getNet]
+    puts "[$inst getName] has no load left and goes"
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    if {$upstream eq "NULL"} {
+      return
+    }
+    set net $upstream
+  }
+}
+
 proc level_clock_fixes {} {
   split_slow_leaves
   set taps [clock_taps]
   delay_early_port_registers $taps
   advance_late_port_registers $taps
+  advance_late_registers $taps
 }
 
 # Hold at an endpoint whose own setup slack cannot take the delay goes onto the last gate's input
