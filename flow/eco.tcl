@@ -395,20 +395,30 @@ if {![info exists eco_repair_rounds]} {
 if {![info exists eco_setup_repair]} {
   set eco_setup_repair 0
 }
+# Slew and capacitance are repaired with a margin where the level asks for one, since the reroute
+# that follows moves wires; rounds listed in eco_design_rounds repair slew and capacitance alone.
+if {![info exists eco_slew_margin]} {
+  set eco_slew_margin 0
+}
+if {![info exists eco_design_rounds]} {
+  set eco_design_rounds {}
+}
 for {set round 0} {$round < $eco_repair_rounds} {incr round} {
   set snapshot [placement_snapshot]
   start_round
   if {$round == 0 && $eco_clock_fixes_with_repair} {
     level_clock_fixes
   }
-  repair_design
-  if {$eco_setup_repair} {
-    repair_timing -setup -skip_buffer_removal
+  repair_design -slew_margin $eco_slew_margin
+  if {$round ni $eco_design_rounds} {
+    if {$eco_setup_repair} {
+      repair_timing -setup -skip_buffer_removal
+    }
+    if {[llength [info procs level_hold_fixes]]} {
+      level_hold_fixes
+    }
+    repair_timing -hold -hold_margin $eco_hold_margin
   }
-  if {[llength [info procs level_hold_fixes]]} {
-    level_hold_fixes
-  }
-  repair_timing -hold -hold_margin $eco_hold_margin
   legalize_changes $snapshot
   set whole_level [full_reroute]
   route_changes $snapshot

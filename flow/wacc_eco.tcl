@@ -173,12 +173,31 @@ proc remove_unloaded_buffers {net} {
   }
 }
 
+# A move that takes every sink of a net leaves its buffer with no load, which the global router
+# gives no guide and the detailed router then stops on (DRT-0222). On top-route-5 all 12 sinks of
+# clkbuf_leaf_139_clock_head_ungated_net12256 moved as early port registers, and all 3 of wire16331
+# as late ones.
+proc remove_unloaded_buffers_everywhere {} {
+  set empty {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0
+        && [net_driver $net] ne "NULL"} {
+      lappend empty $net
+    }
+  }
+  puts "[llength $empty] nets have a driver and no load"
+  foreach net $empty {
+    remove_unloaded_buffers $net
+  }
+}
+
 proc level_clock_fixes {} {
   split_slow_leaves
   set taps [clock_taps]
   delay_early_port_registers $taps
   advance_late_port_registers $taps
   advance_late_registers $taps
+  remove_unloaded_buffers_everywhere
 }
 
 # Hold at an endpoint whose own setup slack cannot take the delay goes onto the last gate's input
