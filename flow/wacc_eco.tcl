@@ -4,10 +4,16 @@ source flow/wacc_clock_fixes.tcl
 # hold repair inserted 11,949 buffers on top-route-4 (mostly on the product ports' paths into the
 # column skid registers, which the derates put 50 to 90 ps behind the budgets' reference register at
 # FF). The second round mends what the new routes moved, on an incremental route.
-set eco_repair_rounds 2
+set eco_repair_rounds 3
 set eco_setup_repair 1
 set eco_clock_fixes_with_repair 1
 set eco_full_reroute_rounds {0}
+# After top-eco-6's second round, 80 signal pins ended over the specification's 320 ps at SS: 40 of
+# them on one 51-load net that its reroute gave 167 um of wire and 198 vias in a 34 um channel, and
+# single-load nets that it detoured up to 3.4 times their span on M7. Slew is repaired to 20% below
+# the limit, and a third round repairs slew and capacitance alone on the second one's extraction.
+set eco_slew_margin 20
+set eco_design_rounds {2}
 # Rerouting the changed cells' neighbours as well took the reroute of top-eco-4 from 27,107 nets
 # to 34,515, and its detailed routing fell only slowly; their nets are rerouted only after a pin
 # without access (DRT-1231).
