@@ -519,8 +519,50 @@ Hold is at the same corner. A dash is a figure that the stage does not give.
      - drc and lvs pass
      - 70.4%
      - top_eco_6.rst
+   * - top-eco-7a
+     - ``wacc``
+     - fix stage of commit 35c4e4d on top-route-5; stopped by hand in its first global route for the slew-margin attempt (its clock moves had left the two drivers without load that stopped top-eco-7b)
+     - -
+     - -
+     - -
+     - -
+     - stopped
+     - -
+     - top_eco_7.rst
+   * - top-eco-7b
+     - ``wacc``
+     - fix stage of commit 1dc9287 on top-route-5 (7 threads), and beside it the same with the slew margin (8 threads); both stopped at DRT-0222 after the first global route on two buffers left without load
+     - -
+     - -
+     - -
+     - -
+     - DRT-0222
+     - -
+     - top_eco_7.rst
+   * - top-eco-7
+     - ``wacc``
+     - fix stage of commit f1a59d0 on top-route-5 (14 threads, 9,112 s): whole-level round, clock round, incremental round, slew-only round
+     - -47.8
+     - -4,171
+     - +4.8
+     - 0
+     - 0 (router)
+     - 70.4%
+     - top_eco_7.rst
+   * - top-signoff-7
+     - ``wacc``
+     - full sign-off run on top-eco-7, slice-7c's own run in the same folder
+     - -46.3
+     - -3,838
+     - met
+     - 0
+     - drc and lvs pass
+     - 70.4%
+     - top_eco_7.rst
 
 The layout pictures are ``wacc_place.png`` (the block after detailed
 placement, slices as their abstracts), ``wacc_slice_cts.png`` (the slice
-after its clock tree), ``wacc_cts.png`` (the block after its clock tree), ``wacc_slice_route.png`` (the routed slice, slice-route-4) and
-``wacc_route.png`` (the routed block, top-route-4).
+after its clock tree), ``wacc_cts.png`` (the block after its clock tree), ``wacc_slice_route.png`` (the routed slice, slice-route-4),
+``wacc_route.png`` (the routed block, top-route-4) and ``wacc_final.png``
+(the finished block of top-eco-7, drawn by flow/picture.py from the final
+stage's box list).
