@@ -199,3 +199,29 @@ own output folder, on the same databases) reads the three checks as open::
 The other checks of top-signoff-7 passed or had nothing to judge, so a full
 run on these databases with this list would be expected to end SIGNOFF OPEN;
 that full run has not been made.
+
+Group arrivals against the slices' registers
+--------------------------------------------
+
+The global route stage balances each gate tree's head to the slices' own
+registers (the slices' clock pins plus the slice view's insertion delay) on
+global-routing estimates. The same reading on extraction, by a script outside
+the flow (mean of each head's registers, latest arrival at SS), before and
+after the fix stage::
+
+   target: slice pins 601.1, insertion 299.7, slice registers 900.7
+   head                          registers   top-route-5   top-eco-7
+   clock_head_ungated_north12263       114         871.0       906.5
+   clock_head_ungated12262            2433         879.5       879.0
+   clock_head_column_012264            300         914.6       916.1
+   clock_head_column_112265            300         898.2       899.3
+   clock_head_column_212266            300         909.9       903.3
+   clock_head_column_312267            300         871.1       876.9
+   clock_head_merge12268              1614         856.1       811.8
+
+The merge group was already 44.6 ps short of the target on top-route-5's
+extraction and is 88.9 ps short after the fix stage, about five of the flow's
+17 ps delay stages. Balancing the heads again on the first round's
+extraction, before the second round's repair, would move the tile port's
+capture registers later by about that much; hold into the merge group would
+then need repair in that round. This is not built or run.
