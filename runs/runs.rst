@@ -559,6 +559,16 @@ Hold is at the same corner. A dash is a figure that the stage does not give.
      - drc and lvs pass
      - 70.4%
      - top_eco_7.rst
+   * - top-signoff-7b
+     - ``wacc``
+     - full sign-off run on top-eco-7 again, with the pending list that follows top-signoff-7: SIGNOFF OPEN, 27 passed, slack, clocks and electrical open
+     - -46.3
+     - -3,838
+     - met
+     - 0
+     - drc and lvs pass
+     - 70.4%
+     - top_eco_7.rst
 
 The layout pictures are ``wacc_place.png`` (the block after detailed
 placement, slices as their abstracts), ``wacc_slice_cts.png`` (the slice

@@ -196,9 +196,13 @@ own output folder, on the same databases) reads the three checks as open::
    OPEN  clocks       13 of 16 items passed, 735 s
    SIGNOFF PARTIAL wacc (not signed off): 0 passed; open: slack, clocks, electrical; not run: ...
 
-The other checks of top-signoff-7 passed or had nothing to judge, so a full
-run on these databases with this list would be expected to end SIGNOFF OPEN;
-that full run has not been made.
+A second full run on the same databases with this list (top-signoff-7b,
+``signoff run signoff/wacc.toml -j 8`` into its own folder, 2,110 s) ended::
+
+   PASS  drc          3 of 3 items passed, 2101 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF OPEN wacc (not signed off): 27 passed; open: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults
 
 Group arrivals against the slices' registers
 --------------------------------------------

@@ -33,14 +33,15 @@ ended SIGNOFF FAIL with 26 checks passed, among them drc, lvs, routing, ir,
 power, levels, gatesim and equiv; hold and clock slew now pass at the top, and
 setup, port skew and signal slew stay open (below, and in signoff/pending).
 Its verdict lists slack and clocks as failed only because two pending rows
-named misses that no longer occur; those rows are gone since, and a run of
-slack, clocks and electrical alone with the new list reads all three as open
-(*Top fix stage, seventh pass*). `make signoff`
+named misses that no longer occur. Those rows are gone since, and a second
+full run on the same databases with the new list (top-signoff-7b) ended
+SIGNOFF OPEN with 27 checks passed (record included) and slack, clocks and
+electrical open (*Top fix stage, seventh pass*). `make signoff`
 last ran from a clean checkout at commit 94d5e8c (make-signoff-3, slice signed
 off, top not); it has not run on the current scripts, and figures marked
 make-signoff-3 come from that older top. CI passed at commits 9b83480
-(21 min 40 s), 9ecab4f (23 min 33 s), 35c4e4d (21 min 51 s) and f1a59d0
-(22 min 57 s).
+(21 min 40 s), 9ecab4f (23 min 33 s), 35c4e4d (21 min 51 s), f1a59d0
+(22 min 57 s) and 8fc01ee (20 min 29 s).
 
 | target | specification | measured | run |
 |---|---|---|---|
