@@ -99,3 +99,85 @@ proc slice_insertion_delay {} {
   }
   return $insertion
 }
+
+# Hold buffers stay off the select tree of tile_ready. The resizer puts a hold buffer on the first
+# net of a short path whose loads it judges to have setup slack to spare, taking the best slack of
+# the loads that miss hold: on top-signoff-8, 15 of the 27 nets of tile_ready's buffer tree carried
+# hold buffers for a few short paths behind it, and the 512 tile_data registers lost 125 ps of
+# setup (-77.5 ps at SS). Each net in the port's fan-out cone whose loads have less setup slack at
+# SS than hold_protected_setup_slack is marked do-not-touch while hold is repaired, so that the
+# delay goes where a short path leaves the tree. The cone ends at registers, macros and slices.
+set hold_protected_ports {tile_ready}
+set hold_protected_setup_slack 100.0
+proc protect_select_trees {} {
+  global hold_protected_ports hold_protected_setup_slack
+  set block [ord::get_db_block]
+  set queue {}
+  foreach name $hold_protected_ports {
+    lappend queue [[$block findBTerm $name] getNet]
+  }
+  set seen [dict create]
+  set marked {}
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {[dict exists $seen [$net getId]]} {
+      continue
+    }
+    dict set seen [$net getId] 1
+    set worst 1e30
+    set next {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set slack [get_property [lindex [pin_names [list $iterm]] 0] slack_max]
+      if {[string is double -strict $slack]} {
+        set worst [expr {min($worst, $slack)}]
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock] || [$master isSequential]} {
+        continue
+      }
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+          lappend next [$out getNet]
+        }
+      }
+    }
+    if {$worst < $hold_protected_setup_slack && ![$net isDoNotTouch]} {
+      $net setDoNotTouch 1
+      lappend marked $net
+    }
+    lappend queue {*}$next
+  }
+  puts "protect_select_trees: [llength $marked] of [dict size $seen] nets in the fan-out of $hold_protected_ports held from hold repair"
+  return $marked
+}
+proc release_select_trees {nets} {
+  foreach net $nets {
+    $net setDoNotTouch 0
+  }
+}
+
+# The top's hold repair delays about 1,100 product and scan inputs by some 50 ps at FF each. The
+# resizer takes the buffer with the most delay per area among the cells that may be used, and the
+# platform's list bars every *xp* cell, so it took BUFx2 (about 17 ps at FF for 0.073 um2): 14,948
+# hold buffers on top-eco-8 and 0.703 of the core against the bound of 0.70. The kit's hold cell
+# HB4xp67 gives about 38 ps at FF for 0.102 um2, so it is freed for hold repair alone.
+set hold_repair_cells {HB4xp67_ASAP7_75t_R}
+proc begin_hold_repair {} {
+  global hold_repair_cells
+  foreach cell $hold_repair_cells {
+    unset_dont_use [get_lib_cells */$cell]
+  }
+  return [protect_select_trees]
+}
+proc end_hold_repair {nets} {
+  global hold_repair_cells
+  foreach cell $hold_repair_cells {
+    set_dont_use [get_lib_cells */$cell]
+  }
+  release_select_trees $nets
+}

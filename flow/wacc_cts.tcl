@@ -379,7 +379,9 @@ repair_design
 
 # setup, then hold with a margin for the fast corner
 repair_timing -setup -skip_pin_swap
+set protected [begin_hold_repair]
 repair_timing -hold -hold_margin $hold_margin
+end_hold_repair $protected
 detailed_placement
 global_connect
 check_placement

@@ -272,4 +272,16 @@ proc level_hold_fixes {} {
   delay_hold_side_inputs $eco_hold_margin
 }
 
+# hold repair keeps off tile_ready's select tree and uses the kit's hold cell (begin_hold_repair in
+# flow/wacc_clock.tcl)
+rename repair_timing repair_timing_in_flow
+proc repair_timing {args} {
+  if {"-hold" ni $args} {
+    return [repair_timing_in_flow {*}$args]
+  }
+  set protected [begin_hold_repair]
+  repair_timing_in_flow {*}$args
+  end_hold_repair $protected
+}
+
 source flow/eco.tcl

@@ -72,7 +72,9 @@ proc repair_hold_on_routes {} {
   set_propagated_clock [all_clocks]
   file delete $build/5_1_grt_before_hold.txt
   report_corners $build/5_1_grt_before_hold.txt
+  set protected [begin_hold_repair]
   repair_timing_in_flow -hold -hold_margin $top_route_hold_margin
+  end_hold_repair $protected
   repair_design -slew_margin $route_slew_margin
   detailed_placement
   global_route_in_flow -end_incremental -congestion_report_file $build/5_1_grt_congestion_hold.rpt
