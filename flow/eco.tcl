@@ -388,6 +388,81 @@ if {[llength [info procs level_clock_fixes_measured]] && !$eco_clock_fixes_with_
   route_changes $snapshot
 }
 
+# A long signal net whose far loads see more than slow_net_slew is split: the loads farther from
+# its driver than half the net's reach go to a buffer at their centroid. repair_design leaves such
+# a net once its driver is at its largest, since the routed wire's resistance sets the slew there:
+# on the final revision's slice, a BUFx12f drove three lane registers up to 93 um away, which read
+# 0.47 ns at every corner against the limit of 0.32 ns.
+set slow_net_reach 30.0
+set slow_net_slew 300.0
+set slow_net_buffer BUFx6f_ASAP7_75t_R
+proc split_slow_nets {} {
+  global slow_net_reach slow_net_slew slow_net_buffer
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set found {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} {
+      continue
+    }
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {$driver eq "" || [llength $loads] == 0} {
+      continue
+    }
+    lassign [$driver getAvgXY] ok driver_x driver_y
+    set reach 0
+    set placed {}
+    foreach load $loads {
+      lassign [$load getAvgXY] ok x y
+      set d [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+      set reach [expr {max($reach, $d)}]
+      lappend placed [list $load $x $y $d]
+    }
+    if {$reach < $slow_net_reach * $units} {
+      continue
+    }
+    set worst 0.0
+    foreach load $loads {
+      set slew [get_property [get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"] slew_max]
+      if {[string is double -strict $slew]} {
+        set worst [expr {max($worst, $slew)}]
+      }
+    }
+    if {$worst > $slow_net_slew} {
+      lappend found [list $net $placed $reach $worst]
+    }
+  }
+  foreach entry $found {
+    lassign $entry net placed reach worst
+    set far {}
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach entry $placed {
+      lassign $entry load x y d
+      if {$d > $reach / 2.0} {
+        lappend far [get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+      }
+    }
+    set x [expr {$sum_x / [llength $far] / $units}]
+    set y [expr {$sum_y / [llength $far] / $units}]
+    puts [format "%s: %.1f ps at its far loads over %.1f um; %d of %d loads to a buffer at (%.1f, %.1f)" \
+      [$net getName] $worst [expr {double($reach) / $units}] [llength $far] [llength $placed] $x $y]
+    insert_buffer -buffer_cell $slow_net_buffer -net [$net getName] -load_pins $far -location [list $x $y] \
+      -buffer_name slow_net -net_name slow_net_net
+  }
+  puts "[llength $found] slow nets split"
+}
+
 # slew and capacitance, then setup where the level asks for it, then hold
 if {![info exists eco_repair_rounds]} {
   set eco_repair_rounds 1
@@ -409,6 +484,7 @@ for {set round 0} {$round < $eco_repair_rounds} {incr round} {
   if {$round == 0 && $eco_clock_fixes_with_repair} {
     level_clock_fixes
   }
+  split_slow_nets
   repair_design -slew_margin $eco_slew_margin
   if {$round ni $eco_design_rounds} {
     if {$eco_setup_repair} {

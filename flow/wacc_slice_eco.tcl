@@ -84,6 +84,36 @@ proc split_leaf {taps net_name} {
   }
 }
 
+# Every leaf with a sink farther than leaf_split_reach from its buffer is split. On slice-7 that
+# was clknet_leaf_30_clk alone; on the final revision's slice clknet_leaf_35_clk reached 45 um to
+# two sinks, which read 68.0 ps of clock slew at TT against the limit of 60 ps.
+set leaf_split_reach 30
+proc split_far_leaves {taps} {
+  global leaf_split_reach
+  set block [ord::get_db_block]
+  set leaves {}
+  foreach net [$block getNets] {
+    if {![string match clknet_leaf_* [$net getName]]} {
+      continue
+    }
+    set driver [net_driver $net]
+    if {$driver eq "" || $driver eq "NULL"} {
+      continue
+    }
+    set driver_location [iterm_location $driver]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [distance [iterm_location $iterm] $driver_location] > $leaf_split_reach} {
+        lappend leaves [$net getName]
+        break
+      }
+    }
+  }
+  puts "[llength $leaves] leaves reach farther than $leaf_split_reach um: $leaves"
+  foreach name $leaves {
+    split_leaf $taps $name
+  }
+}
+
 # Each SRAM clock buffer is fed earlier, up to the lead wanted on the registers that drive the
 # SRAM, as far as the SRAM's input setup and its read-data hold allow with a margin.
 proc advance_sram_clocks {taps} {
@@ -197,7 +227,7 @@ proc level_clock_fixes {} {
   set taps [clock_taps]
   advance_sram_clocks $taps
   advance_port_registers $taps
-  split_leaf $taps clknet_leaf_30_clk
+  split_far_leaves $taps
 }
 
 source flow/eco.tcl
