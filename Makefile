@@ -14,9 +14,9 @@ BUILD_ROOT := build
 endif
 export BUILD_ROOT
 
-# the sign-off command's design file of a level, by revision
+# the sign-off command's design file and run name of a level, by revision
 revision_suffix := $(if $(filter final,$(REVISION)),_final)
-signoff_design = -D design=designs/$(1)$(revision_suffix).json
+signoff_design = -D design=designs/$(1)$(revision_suffix).json -D name=$(1)$(revision_suffix)
 
 # The sign-off configurations read their files under build/ unless they are given another root.
 SIGNOFF_RUN := signoff run

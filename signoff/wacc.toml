@@ -1,8 +1,11 @@
 include = "signoff/wacc.limits.toml"
 design = "$design"
+# the final revision runs as wacc_final, so that runs/signoff.csv records both revisions
+name = "$name"
 patience = 4
 
 [vars]
+name = "wacc"
 build_root = "build"
 slice_views = "$build_root/wacc_slice/views"
 design = "designs/wacc.json"
@@ -34,6 +37,8 @@ model = ["models/fakeregfile_128x64.v"]
 name = "wacc_slice"
 lef = "$slice_views/wacc_slice.lef"
 gds = "$build_root/wacc_slice/final.gds"
+# the slice's own run of the same revision
+report = "$build_root/signoff/wacc_slice/report.json"
 lib = { slow = "$slice_views/wacc_slice_slow.lib", typical = "$slice_views/wacc_slice_typical.lib", fast = "$slice_views/wacc_slice_fast.lib" }
 
 [[inserted]]

@@ -1,7 +1,10 @@
 include = "signoff/wacc_slice.limits.toml"
 design = "$design"
+# the final revision runs as wacc_slice_final, so that runs/signoff.csv records both revisions
+name = "$name"
 
 [vars]
+name = "wacc_slice"
 build_root = "build"
 design = "designs/wacc_slice.json"
 
