@@ -43,13 +43,19 @@ signoff:
 	@mkdir -p $(SIGNOFF_STEPS)
 	@date +%s > $(SIGNOFF_STEPS)/start
 	@printf "%-28s %8s  %-8s %s\n" step time exit verdict > $(SIGNOFF_SUMMARY)
-	$(call signoff_step,build,$(MAKE) --no-print-directory -j 2 gds views-final)
-	$(call signoff_step,signoff-wacc_slice,$(SIGNOFF_RUN) signoff/wacc_slice.toml $(call signoff_design,wacc_slice) -j 8 --out $(SIGNOFF_DIR)/wacc_slice)
+	$(call signoff_step,build,$(MAKE) --no-print-directory -j 3 gds views-final signoff-slice)
 	@$(MAKE) --no-print-directory -j 2 signoff-top signoff-checks
 	@failed=$$(awk 'NR > 1 && $$5 != 0' $(SIGNOFF_SUMMARY) | wc -l); \
 	printf "%-28s %6d s  %d of %d steps failed\n" total $$(( $$(date +%s) - $$(cat $(SIGNOFF_STEPS)/start) )) \
 	  $$failed $$(( $$(wc -l < $(SIGNOFF_SUMMARY)) - 1 )) | tee -a $(SIGNOFF_SUMMARY); \
 	test $$failed -eq 0
+
+# The slice's sign-off runs as soon as the slice is finished, beside the top's routing, inside the
+# build step (its own line in the summary).
+.PHONY: signoff-slice
+signoff-slice: $(BUILD_ROOT)/wacc_slice/final.gds $(BUILD_ROOT)/wacc_slice/views_final.txt
+	@mkdir -p $(SIGNOFF_STEPS)
+	$(call signoff_step,signoff-wacc_slice,$(SIGNOFF_RUN) signoff/wacc_slice.toml $(call signoff_design,wacc_slice) -j 8 --out $(SIGNOFF_DIR)/wacc_slice)
 
 # The top's sign-off and the project's own checks read the same finished databases and write to
 # folders of their own, so they run side by side once the slice's sign-off, which the top's reads,

@@ -765,6 +765,24 @@ in hold at FF, so the port budgets and the hold buffers on the product inputs
 follow the insertion delay directly. The move takes that loss from about 90 ps
 to about 70 ps at SS.
 
+Hold at the top is repaired three times: after the tree on placement
+estimates with a 20 ps margin, at global routing on its parasitics with 10 ps,
+and in the fix stage on each extraction with 15 ps. Two rules hold for all
+three. First, the resizer may use the kit's hold cell HB4xp67, which the
+platform's list of barred cells otherwise keeps out with every ``*xp*`` cell.
+It gives about 38 ps at FF for 0.102 um2, where BUFx2 gives about 17 ps for
+0.073 um2, so a product input's 50 ps takes one or two cells instead of three.
+On top-route-10 the tree stage inserted 1,631 hold cells (166.5 um2), where
+top-route-8's took 6,326 BUFx2 (about 461 um2). Second, hold delay stays off
+``tile_ready``'s select tree. The resizer buffers the first net of a short
+path whose failing loads include one with setup slack to spare, and on
+top-signoff-8 it had put hold buffers on 15 of the 27 nets of that tree, for a
+few short paths behind it, which cost the 512 output registers 125 ps of setup
+(-77.5 ps at SS). Each net in the port's fan-out cone whose loads have less than
+100 ps of setup slack at SS is now marked do-not-touch while hold is repaired
+(892 of 1,118 nets at top-route-10's tree stage), so the delay goes where a
+short path leaves the tree.
+
 The SRAM clock pins are meant to lead the registers that drive them by about
 50 ps, so that the SRAMs' 50 ps hold is met by skew rather than by delay cells
 and the read capture gains the same time. Each SRAM clock pin gets a buffer of
