@@ -42,8 +42,19 @@ proc balance_clock_tree {pass} {
 # Port inputs count from the registers' mean clock arrival. The merge group's tree put the output
 # queue's leaves 175 ps before it at global routing, which left tile_ready 160 ps short, so early
 # port registers move to later taps before timing repair.
+#
+# Its arrivals are read on parasitics written out and read back, as in the balance passes: on the
+# final revision's top a delay stage that the second balance pass had taken out of the database
+# stopped the first retap buffer on the router's parasitics with EST-0104.
 proc retap_early_port_registers {} {
+  global build
+  file delete {*}[glob -nocomplain $build/5_1_grt_retap_*.spef]
+  estimate_parasitics -global_routing -spef_file $build/5_1_grt_retap.spef
   global_route_in_flow -start_incremental
+  estimate_parasitics -placement
+  foreach corner {slow fast} {
+    read_spef -corner $corner $build/5_1_grt_retap_$corner.spef
+  }
   delay_early_port_registers [clock_taps]
   detailed_placement
   global_route_in_flow -end_incremental
