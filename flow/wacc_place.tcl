@@ -32,20 +32,33 @@ proc tile_control_registers {} {
   return $registers
 }
 
-proc anchor_tile_control {} {
+# The configuration registers (u_registers) are anchored the same way, west of the tile port's
+# registers and clear of the tile buffer's macros. Left to the placer they sat at the west edge by
+# the APB bridge, and the group write, which needs the datapath's idle term from the middle of the
+# block, ran from the issue stage to the west edge and back to the output queue's group counters:
+# about 720 um of wire and -76.0 ps of setup at SS on top-route-10's global routing
+# (u_issue.issued[1] into u_output_queue.slot_number[14]). The APB bridge's side of the crossing
+# has a 1 ns bound and a 10 ns clock, so the longer way from the bridge costs nothing that binds.
+set config_anchor_offset -80.0
+
+proc config_registers {} {
+  set registers {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match u_registers.* [$inst getName]] && [[$inst getMaster] isSequential]
+        && ![[$inst getMaster] isBlock]} {
+      lappend registers $inst
+    }
+  }
+  return $registers
+}
+
+# registers in rows of tile_anchor_columns, from the given centre down from the core's top edge
+proc anchor_registers {registers centre} {
   global tile_anchor_pitch tile_anchor_columns tile_anchor_depth
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
-  set pin [$block findBTerm tile_ready]
-  if {$pin eq "NULL"} {
-    error "no tile_ready pin to anchor the tile port's registers at"
-  }
-  set box [$pin getBBox]
-  set centre [expr {([$box xMin] + [$box xMax]) / 2}]
-  set row [[lindex [$block getRows] 0] getSite]
-  set row_height [$row getHeight]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
   set top [expr {[[$block getCoreArea] yMax] - round($tile_anchor_depth * $units)}]
-  set registers [tile_control_registers]
   set pitch [expr {round($tile_anchor_pitch * $units)}]
   set left [expr {$centre - $pitch * ($tile_anchor_columns - 1) / 2}]
   set index 0
@@ -56,8 +69,27 @@ proc anchor_tile_control {} {
     $inst setPlacementStatus FIRM
     incr index
   }
-  puts "[llength $registers] tile port control registers anchored under tile_ready"
-  return $registers
+}
+
+proc anchor_tile_control {} {
+  global config_anchor_offset
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set pin [$block findBTerm tile_ready]
+  if {$pin eq "NULL"} {
+    error "no tile_ready pin to anchor the tile port's registers at"
+  }
+  set box [$pin getBBox]
+  set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+  set registers [tile_control_registers]
+  anchor_registers $registers $centre
+  set config [config_registers]
+  if {[llength $config] == 0} {
+    error "no configuration registers (u_registers) to anchor"
+  }
+  anchor_registers $config [expr {$centre + round($config_anchor_offset * $units)}]
+  puts "[llength $registers] tile port control registers anchored under tile_ready, [llength $config] configuration registers [expr {-$config_anchor_offset}] um west of them"
+  return [concat $registers $config]
 }
 
 proc release_tile_control {registers} {
