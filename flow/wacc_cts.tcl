@@ -377,8 +377,11 @@ report_clock_skew
 # the gate enables now travel to the slices' clock pins
 repair_design
 
-# setup, then hold with a margin for the fast corner
-repair_timing -setup -skip_pin_swap
+# Setup, then hold with a margin for the fast corner. Setup is repaired to a margin: tile_ready's
+# select paths read +5.7 ps here on top-route-10 and -35.4 ps once routed and extracted, through a
+# placement-repair tree whose last buffer drove 82 selects.
+set cts_setup_margin 30
+repair_timing -setup -skip_pin_swap -setup_margin $cts_setup_margin
 set protected [begin_hold_repair]
 repair_timing -hold -hold_margin $hold_margin
 end_hold_repair $protected
