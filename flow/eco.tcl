@@ -20,6 +20,13 @@ foreach {layer adjustment} $route_adjustments {
 # again, so the margin covers both.
 set eco_hold_margin 15
 
+# A hold buffer may not take a path's setup slack below eco_hold_setup_margin. Without it the
+# resizer put a BUFx2 at the driver of a 50 um net split for slew on the final revision's slice,
+# ahead of the split's buffer, and issue_row_pair[0] into g_lane[4].u_lane.row_pair_s0[0] went from
+# about +45 to -20.3 ps at SS: the resizer judges a hold buffer by the design's worst setup slack,
+# which lay elsewhere. With a margin the delay goes nearer the loads, on short nets.
+set eco_hold_setup_margin 10
+
 # Master, location and connections of every cell, to find what a round changed.
 proc placement_snapshot {} {
   set snapshot [dict create]
@@ -493,7 +500,7 @@ for {set round 0} {$round < $eco_repair_rounds} {incr round} {
     if {[llength [info procs level_hold_fixes]]} {
       level_hold_fixes
     }
-    repair_timing -hold -hold_margin $eco_hold_margin
+    repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_hold_setup_margin
   }
   legalize_changes $snapshot
   set whole_level [full_reroute]
