@@ -106,7 +106,9 @@ proc slice_insertion_delay {} {
 # hold buffers for a few short paths behind it, and the 512 tile_data registers lost 125 ps of
 # setup (-77.5 ps at SS). Each net in the port's fan-out cone whose loads have less setup slack at
 # SS than hold_protected_setup_slack is marked do-not-touch while hold is repaired, so that the
-# delay goes where a short path leaves the tree. The cone ends at registers, macros and slices.
+# delay goes where a short path leaves the tree. A net whose one load is a register input stays
+# free: on top-route-10's fix stage, with those held too, u_output_queue.tile_valid's short path
+# from tile_ready kept -9.0 ps of hold. The cone ends at registers, macros and slices.
 set hold_protected_ports {tile_ready}
 set hold_protected_setup_slack 100.0
 proc protect_select_trees {} {
@@ -127,10 +129,14 @@ proc protect_select_trees {} {
     dict set seen [$net getId] 1
     set worst 1e30
     set next {}
+    set loads 0
+    set register_input 0
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} {
         continue
       }
+      incr loads
+      set register_input [[[$iterm getInst] getMaster] isSequential]
       set slack [get_property [lindex [pin_names [list $iterm]] 0] slack_max]
       if {[string is double -strict $slack]} {
         set worst [expr {min($worst, $slack)}]
@@ -146,7 +152,7 @@ proc protect_select_trees {} {
         }
       }
     }
-    if {$worst < $hold_protected_setup_slack && ![$net isDoNotTouch]} {
+    if {$worst < $hold_protected_setup_slack && !($loads == 1 && $register_input) && ![$net isDoNotTouch]} {
       $net setDoNotTouch 1
       lappend marked $net
     }
