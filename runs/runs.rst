@@ -679,6 +679,36 @@ Hold is at the same corner. A dash is a figure that the stage does not give.
      - -
      - -
      - top_route_8.rst
+   * - top-route-10
+     - ``wacc``
+     - placement to detailed routing with the scripts of commit 3ee4404 (hold cells HB4xp67 at every hold repair, ``tile_ready``'s near-critical cone held from hold repair), 8 threads: 1,631 hold cells at the tree stage and 1,835 at global routing (top-route-8: 6,326 and 2,948); setup -76.0 ps at global routing on ``u_issue.issued[1]`` into ``u_output_queue.slot_number[14]`` through the configuration registers at the west edge; routed extraction -35.4 ps on ``tile_ready``, hold -3.3 ps, 11 slew pins
+     - -35.4
+     - -1,402
+     - -3.3
+     - 0
+     - 0 (router)
+     - 69.8%
+     - top_route_10.rst
+   * - top-eco-10
+     - ``wacc``
+     - fix stage of commit e6730a0 on top-route-10: rounds of 1,932, 400 and 30 cells (1,735 and 8 hold cells, 41 and 72 long nets split); ``u_output_queue.tile_valid`` kept -9.0 ps of hold on estimates, its input net held; stopped in the third round's routing to free the machine for top-route-11
+     - -
+     - -
+     - -9.0
+     - -
+     - -
+     - -
+     - top_route_10.rst
+   * - top-route-11
+     - ``wacc``
+     - placement to detailed routing with the configuration registers anchored 80 um west of the tile port's registers and setup repaired to 30 ps at the tree stage (commit bf2fb79), 6 threads: +0.4 ps of setup at global routing; routed extraction -7.6 ps on ``tile_ready`` into the output registers, hold -1.0 ps, no slew pin over the limit
+     - -7.6
+     - -36
+     - -1.0
+     - 0
+     - 0 (router)
+     - 69.8%
+     - top_route_10.rst
 
 The layout pictures are ``wacc_place.png`` (the block after detailed
 placement, slices as their abstracts), ``wacc_slice_cts.png`` (the slice

@@ -1,0 +1,110 @@
+Top hold repair off the select tree, and the configuration registers moved
+==========================================================================
+
+top-signoff-8 missed setup by 77.5 ps at SS on 247 output registers, all
+from ``tile_ready``, through hold buffers on 15 of the 27 nets of its buffer
+tree, and it finished at 0.703 of the core against the flow's bound of 0.70
+with 14,948 hold buffers. top-route-10 and top-route-11 are tops built from
+placement on slice-7c's routed views (slice-signoff-8) to remove those causes.
+
+top-route-10
+------------
+
+Scripts of commit 3ee4404 through detailed routing (the fix stage of commit
+e6730a0), 8 threads:
+
+- hold repair at the tree stage, at global routing and in the fix stage may
+  use the kit's hold cell HB4xp67 (about 38 ps at FF for 0.102 um2, against
+  BUFx2's 17 ps for 0.073 um2);
+- while hold is repaired, each net of ``tile_ready``'s fan-out cone with less
+  than 100 ps of setup slack at SS is do-not-touch (892 of 1,118 nets at the
+  tree stage);
+- the fix stage splits long signal nets whose far loads read more than 300 ps
+  of slew (41 in its first round, 72 in its second).
+
+Hold cells, against top-route-8's BUFx2::
+
+   stage            top-route-8    top-route-10
+   tree             6,326          1,631 (166.5 um2, 0.11% of the core)
+   global routing   2,948          1,835
+   fix stage        2,016 + 219    1,735 + 8 (rounds 0 and 1)
+
+Area by kind on the tree stage's database (flow's own split, per cent of the
+core)::
+
+   macros 66.53%, logic 2.14%, repair 0.36%, taps 0.24%, hold 0.11%, clock 0.09%
+   total 69.47% (top-route-8's tree stage: 69.4%)
+
+Global routing took 1,879 s to 0 overflow. Before its hold repair, at 10 ps,
+its parasitics read the worst hold -36.3 ps at FF after the tree stage's
+repair to 20 ps on placement estimates. After it, setup was -76.0 ps at SS on
+a new path::
+
+   Startpoint: u_issue.issued[1]$_SDFF_PP0_
+   Endpoint: u_output_queue.slot_number[14]$_SDFFE_PP0P_
+   ...
+     1   22.0   23.3   92.9 1077.9 v rebuffer13363/Y (BUFx12f_ASAP7_75t_SL)
+     1    2.7   22.7   78.1 1156.0 v _22956_/Y (AND4x2_ASAP7_75t_SL)
+   ...
+                             -76.0   slack (VIOLATED)
+
+The cells of the path lie at (299.6, 24.6) for the issue register, (300.2,
+184.7) for the idle term, (12.0, 224.1) for the group write's AND4 at the west
+edge, and (307.4, 234.6) for the output queue's counter: about 720 um of wire,
+out to the configuration registers (u_registers, all 96 at x 3.9 to 29.4 um,
+beside the APB bridge) and back. The group write takes the datapath's idle term
+from the middle of the block and clears the group counters under
+``tile_ready``.
+
+Detailed routing took 36 min 50 s (8 threads, peak 16.6 GB) to 0 violations.
+On its extraction setup was -35.4 ps at SS, now on ``tile_ready``'s paths
+with no hold cell on them; the tree's last buffer drove 82 selects (79.7 ps)
+and the launch reference and the output registers' clock stood 102 ps apart
+with the derates::
+
+   tile_ready (in)                     6.2
+   input1742/Y (BUFx12_ASAP7_75t_SL)  29.6   fanout 26
+   place11731/Y (BUFx4f_ASAP7_75t_L)  83.3   fanout 13
+   place11730/Y (BUFx6f_ASAP7_75t_SL) 79.7   fanout 82
+   _21684_/Y (OA222x2_ASAP7_75t_R)   157.6
+   _21685_/Y (AOI21x1_ASAP7_75t_R)    23.9
+   -35.4 ps (tree stage on placement estimates: +5.7 ps)
+
+Hold was -3.3 ps, 12.3 ps below the +9.0 ps that global routing read after
+its repair. Eleven signal pins were over the slew limit, worst 415.8 ps.
+
+The fix stage's first round then inserted 1,735 hold cells and changed 1,932
+cells, more than the 1,500 that an incremental round should change. Its hold
+repair could not mend ``u_output_queue.tile_valid``'s short path from
+``tile_ready`` (-9.0 ps after the second round), since every near-critical net
+of the cone, the register's own input net too, was held. In the second round
+72 long nets were split. Among them were the nets from the ``scan_in``
+input buffers at the east edge to the first registers of their chains, 285 to
+587 um long with one load each, at up to 1,595 ps of slew after the first
+round; the routed extraction before the fix stage had no pin over 415.8 ps.
+What made them slow in the first round was not traced.
+
+Changes that followed
+---------------------
+
+- a8beed5: the configuration registers are anchored for global placement 80 um
+  west of the tile port's registers, clear of the tile buffer's macros.
+- bf2fb79: the tree stage repairs setup to a 30 ps margin, the gap that
+  ``tile_ready``'s paths lost from there to the routed extraction.
+- 0fbe103: hold at global routing is repaired to 27 ps, the fix stage's 15 ps
+  and the 12.3 ps gap.
+- 614c4e1: the fix stage's hold repair keeps 10 ps of setup slack.
+- e4c5504: a net whose one load is a register input stays free in the held
+  cone.
+
+top-route-11
+------------
+
+Scripts of commit bf2fb79 through global routing (hold at global routing still
+to 10 ps), the fix stage of commit e4c5504, 6 threads. The 69 tile port
+registers and the 96 configuration registers were anchored. The tree stage
+ended at +30.2 ps of setup and +20.0 ps of hold on placement estimates, with
+1,827 hold cells, at 69.5% of the core. Global routing took 2,117 s to 0
+overflow and ended at +0.4 ps of setup at SS (top-route-10: -76.0 ps), the
+worst now on ``tile_ready`` into the output registers, and +7.7 ps of hold,
+with 1,811 hold cells, at 69.8% of the core.
