@@ -709,6 +709,46 @@ Hold is at the same corner. A dash is a figure that the stage does not give.
      - 0 (router)
      - 69.8%
      - top_route_10.rst
+   * - final-slice-1
+     - ``wacc_slice``, final revision
+     - routing, fix stage and GDS with commit 478a558's flow, 4 threads: 25,163 cells at synthesis, 51.9% starting utilization
+     - +9.9
+     - 0
+     - +11.4
+     - 0
+     - 0 (router)
+     - 57.7%
+     - final_slice.rst
+   * - final-signoff-1
+     - ``wacc_slice``, final revision
+     - full sign-off run on final-slice-1: SIGNOFF FAIL, 26 passed; record (compared with the base's rows), electrical (8 signal pins at 0.47 ns) and clocks (68.0 ps at TT on 2 pins) failed
+     - +10.9
+     - 0
+     - +13.2
+     - 0
+     - drc and lvs pass
+     - -
+     - final_slice.rst
+   * - final-slice-2
+     - ``wacc_slice``, final revision
+     - fix stage of commit e6730a0 on final-slice-1's routing: 7 long nets and 6 clock leaves split; a hold buffer ahead of a split left -20.3 ps from ``issue_row_pair[0]``
+     - -20.3
+     - -30
+     - +13.8
+     - 0
+     - 0 (router)
+     - 57.7%
+     - final_slice.rst
+   * - final-top-1
+     - ``wacc``, final revision
+     - placement to global routing with commit 33562e8's scripts: stopped with EST-0104 at the retap of early port registers after a balance pass had removed a delay stage
+     - -0.5 (tree stage)
+     - -1
+     - +20.0
+     - -
+     - -
+     - 69.6% (tree stage)
+     - final_slice.rst
 
 The layout pictures are ``wacc_place.png`` (the block after detailed
 placement, slices as their abstracts), ``wacc_slice_cts.png`` (the slice

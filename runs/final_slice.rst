@@ -1,0 +1,70 @@
+Final revision: the slice's first layouts
+=========================================
+
+final-slice-1 is the final revision's slice (``REVISION=final``) built by
+commit 478a558's flow, 4 threads: 25,163 cells at synthesis (15.9% more than
+the base), 51.9% starting utilization. Its fix stage ended at +9.9 ps of setup
+at SS and +11.4 ps of hold, with 0 router violations. Its finishing stage was
+stopped twice by the machine's memory limit while top layouts ran beside it,
+and ran to GDS in 325 s beside a top's placement.
+
+final-signoff-1
+---------------
+
+``signoff run signoff/wacc_slice.toml -D design=designs/wacc_slice_final.json
+-D build_root=build/final`` on final-slice-1 ended SIGNOFF FAIL with 26 checks
+passed. slack passed (setup +10.9 ps, hold +13.2 ps), as did drc, lvs, ir,
+power, gatesim, mutants and goals. Three checks failed:
+
+- record: the run took its name from the configuration, ``wacc_slice``, and
+  was compared with the base's rows of runs/signoff.csv (cell area 4,746.8
+  against 4,084.4 um2, 25,156 against 21,696 cells). The final revision's
+  runs are named ``wacc_slice_final`` and ``wacc_final`` since 33562e8.
+- electrical: 8 signal pins over the 320 ps slew limit, the same at every
+  corner::
+
+     g_lane[3].u_lane.index_s0[1]$_DFF_P_/D    0.320000    0.471800   -0.151800 (VIOLATED)
+     g_lane[4].u_lane.row_pair_s0[0]$_DFF_P_/D    0.320000    0.471492   -0.151492 (VIOLATED)
+
+  The first is on net12344, which a BUFx12f at (70.4, 49.4) drove to three
+  lane registers at (31.3, 102.1), (76.2, 104.0) and (111.8, 99.9), up to
+  93 um away. The driver was at its largest, and the routed wire's resistance
+  set the slew, so repair_design left it.
+- clocks: 68.0 ps of clock slew at TT on 2 of 4,421 clock pins, against 60 ps,
+  at ``u_transform.g_row[0].u_row_transform.carry_q[8]``. Its leaf,
+  ``clknet_leaf_35_clk``, drove 17 sinks from (46.5, 101.5), two of them 45 um
+  away; the slice's leaf split named slice-7's one long leaf.
+
+final-slice-2
+-------------
+
+The fix stage of commit e6730a0 on final-slice-1's routing splits every long
+signal net whose far loads pass 300 ps (seven nets, net12344 and net10213
+among them) and every clock leaf that reaches past 30 um (six leaves). It
+ended at -20.3 ps of setup at SS::
+
+   issue_row_pair[0] (in)                    4.9
+   hold16154/Y (BUFx2_ASAP7_75t_R)          34.3
+   hold11056/Y (BUFx4f_ASAP7_75t_SL)        24.6
+   hold16155/Y (BUFx2_ASAP7_75t_R)          52.2
+   place10218/Y (BUFx6f_ASAP7_75t_SL)       25.8
+   hold16156/Y (BUFx2_ASAP7_75t_R)          65.8
+   slow_net16141/Y (BUFx6f_ASAP7_75t_R)     80.3
+   g_lane[4].u_lane.row_pair_s0[0]$_DFF_P_/D
+   -20.3 ps
+
+The same round's hold repair put a BUFx2 (hold16156) at the driver of the
+split net's 50 um wire, ahead of the split's buffer. The resizer guards a hold
+buffer only by the design's worst setup slack, which lay elsewhere. Since
+614c4e1 the fix stage's hold repair keeps 10 ps of setup slack on the paths it
+delays. Its finishing stage was stopped. final-slice-3, the fix stage of
+commit e4c5504 on the same routing, was running when this was written.
+
+The final revision's top
+------------------------
+
+Its first global routing (commit 33562e8's scripts, 6 threads) stopped with
+``EST-0104 inconsistent parasitics state`` when the early port registers were
+retapped: the second balance pass had taken a delay stage out of the database
+on the router's parasitics. Since 36710e6 the retap reads the arrivals on
+parasitics written to SPEF and read back, as the balance passes do.

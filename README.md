@@ -29,26 +29,42 @@ outlines were derived from its netlist at 50% partition utilization
 output queue changed once, at 6429b98, so that `tile_ready` meets one select
 per output register (*Winograd output accumulator specification*, RTL freeze).
 
-The top's figures come from top-route-8, the top of commit 5ac71c7's scripts
-(`clk` at the middle of the south edge under the tree's root, one ungated
-group under each slice, hold repaired at global routing) on slice-7c's views,
-through an incremental fix stage (top-eco-8), and from a full sign-off run of
-it with slice-7c's own run in the same folder (top-signoff-8, with the
-project's own checks beside it). top-signoff-8 ended SIGNOFF FAIL with 25
-checks passed. Port skew and clock slew now pass at every corner, hold passes,
-and drc, lvs, routing, grid, ir, power, equiv, gatesim and goals pass. Setup at
-SS and signal slew miss (below, and in signoff/pending). lock and levels failed
-on the run's setting, not on the design: the scratch checkout sat beside an
-older copy of the locked limits, and slice-7c's run predates the output
-queue's change, which the slice's bench reads. slice-7c signed off again on the
-current RTL (slice-signoff-8, SIGNOFF PASS with 28 checks), and with it lock
-and levels pass on top-eco-8 (top-signoff-8b, `--only lock,levels`; *Top clock
-tree at the middle of the south edge*). `make signoff` last ran from a clean checkout at commit
-94d5e8c (make-signoff-3); it has not run on the current scripts. CI passed at
-commits 2cbe1bd (19 min 31 s), 690e87e (14 min 24 s), 478a558 (17 min 20 s,
-both revisions' bench, coverage and mutants), 2943ff8 (16 min 36 s) and
-45be8cd (15 min 32 s); the commits after 45be8cd change only documents and
-records.
+The top's signed-off figures come from top-route-8, the top of commit
+5ac71c7's scripts (`clk` at the middle of the south edge under the tree's
+root, one ungated group under each slice, hold repaired at global routing) on
+slice-7c's views, through an incremental fix stage (top-eco-8), and from a
+full sign-off run of it with slice-7c's own run in the same folder
+(top-signoff-8, with the project's own checks beside it). top-signoff-8 ended
+SIGNOFF FAIL with 25 checks passed. Port skew and clock slew pass at every
+corner, hold passes, and drc, lvs, routing, grid, ir, power, equiv, gatesim
+and goals pass. Setup at SS and signal slew miss (below, and in
+signoff/pending). lock and levels failed on the run's setting, not on the
+design: the scratch checkout sat beside an older copy of the locked limits,
+and slice-7c's run predates the output queue's change, which the slice's bench
+reads. slice-7c signed off again on the current RTL (slice-signoff-8, SIGNOFF
+PASS with 28 checks), and with it lock and levels pass on top-eco-8
+(top-signoff-8b, `--only lock,levels`; *Top clock tree at the middle of the
+south edge*).
+
+Two later tops have no sign-off run yet (*Top hold repair off the select
+tree, and the configuration registers moved*). top-route-10 (commit 3ee4404)
+repairs hold with the kit's hold cell HB4xp67 and keeps hold delay off
+`tile_ready`'s select tree: 1,631 hold cells at the tree stage and 1,835 at
+global routing, against top-route-8's 6,326 and 2,948, and no hold cell on the
+select paths; it showed the group write's 720 um detour through the
+configuration registers at the west edge (-76.0 ps at global routing).
+top-route-11 (commit bf2fb79) anchors those registers in the north strip and
+repairs setup at the tree stage to a 30 ps margin: +0.4 ps at global routing,
+-7.6 ps of setup and -1.0 ps of hold on its routed extraction, and no signal
+pin over the slew limit, at 69.8% of the core. Its fix stage (commit e4c5504)
+was in its first round's routing when these figures were written.
+
+`make signoff` last ran from a clean checkout at commit 94d5e8c
+(make-signoff-3); it has not run on the current scripts. CI passed at commits
+2cbe1bd (19 min 31 s), 690e87e (14 min 24 s), 478a558 (17 min 20 s, both
+revisions' bench, coverage and mutants), 2943ff8 (16 min 36 s), 45be8cd
+(15 min 32 s) and e4c5504 (19 min 31 s, with two layout runs on the machine);
+the commits after e4c5504 change only documents and records.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -58,7 +74,7 @@ records.
 | mutants caught | 85% of 30, 70% of 20 in control | 96.7% and 85% in both revisions | CI at 2943ff8 |
 | slice setup and hold, every corner | slack of at least 0 | setup +6.4 ps at SS, hold +12.1 ps at FF (slice-signoff-6: +6.7 and +10.1 ps) | slice-7c, signed off again on the current RTL in slice-signoff-8 (SIGNOFF PASS); slice-signoff-6 and make-signoff-3 (SIGNOFF PASS) |
 | slice port skew | at most 50 ps | 36.2 ps at SS (slice-7, before the fix stage's second clock round: 59.2 ps) | slice-7c; slice-signoff-6: 45.1 ps |
-| top setup and hold | slack of at least 0 | setup -77.5 ps at SS on 247 endpoints (worst from `tile_ready` into the output queue through hold buffers on its tree), hold +11.4 ps at FF (top-signoff-7: -46.3 ps and +5.8 ps) | top-signoff-8 (top-eco-8 on top-route-8) |
+| top setup and hold | slack of at least 0 | setup -77.5 ps at SS on 247 endpoints (worst from `tile_ready` into the output queue through hold buffers on its tree), hold +11.4 ps at FF (top-signoff-7: -46.3 ps and +5.8 ps); on top-route-11's routed extraction before its fix stage, setup -7.6 ps at SS and hold -1.0 ps (flow's report) | top-signoff-8 (top-eco-8 on top-route-8); top-route-11 |
 | top port skew, clock slew | at most 50 ps, 60 ps | port skew 45.0 ps at SS, 38.3 ps at TT, 36.0 ps at FF (0 of 2,911 port registers over); clock slew 45.0 ps (top-signoff-7: 92.5 ps at SS and 41.3 ps) | top-signoff-8 |
 | flat timing, SS and FF | slack of at least 0 | SS func: setup -37.8 ps, hold -10.4 ps; FF func: setup +179.1 ps, hold -5.5 ps; shift: setup +300.4 ps (SS) and +519.3 ps (FF), hold +24.6 ps (SS) and +10.7 ps (FF) | `make check-flat-timing` beside top-signoff-8 (top-eco-8, slice-7c) |
 | partition starting utilization | 50% | slice 50.0% (block 68.4%) | slice and block floorplans, `make check-floorplan-*` |
@@ -96,32 +112,41 @@ base's, and the check that its tile stream equals the base's.
 Open (the sign-off misses stand in signoff/pending with their figures):
 
 - the top's setup in top-signoff-8: -77.5 ps at SS on 247 endpoints, all from
-  `tile_ready`. The output registers now take one select from it, but hold
-  buffers from global routing and the fix stage stand on 15 of the 27 nets
-  of its buffer tree, since the same registers need hold delay from it at FF.
-  Keeping hold buffers off that tree is not built;
-- 45 signal pins over the slew limit at SS, every one on a result net that a
-  slice output pin drives to the merge, which the resizer does not repair.
-  The placement repair buffers these nets at their pins since 61d10b3; no
-  routed run has it yet;
+  `tile_ready`, through hold buffers on its select tree. Hold repair now keeps
+  off that tree (3ee4404, e4c5504); top-route-11 has no hold cell on those
+  paths and reads -7.6 ps on its routed extraction, which its fix stage was
+  repairing (+25.1 ps on its estimates after the first round's setup repair)
+  when these figures were written;
+- 45 signal pins over the slew limit at SS in top-signoff-8, every one on a
+  result net that a slice output pin drives to the merge. With the placement
+  repair's buffers at those pins (61d10b3), top-route-11's routed extraction
+  has no pin over the limit; the fix stage also splits long nets whose far
+  loads pass 300 ps (e6730a0);
 - flat timing on top-eco-8 and slice-7c: setup -37.8 ps and hold -10.4 ps at
-  SS, hold -5.5 ps at FF;
-- the floorplan check on the finished top: 0.703 of the core against the
-  flow's own bound of 0.70, from 14,948 hold buffers, 6,326 of them from the
-  tree stage's hold repair;
-- top-route-9, with the registers at about 600 ps on global routing instead
-  of about 785 ps and 1,694 hold buffers there instead of 2,948, was in
-  detailed routing when these figures were written; its fix stage and
-  sign-off have not run;
+  SS, hold -5.5 ps at FF; not yet run on a later top;
+- the floorplan check on the finished top: 0.703 of the core in top-eco-8
+  against the flow's own bound of 0.70. top-route-11 stood at 69.8% after
+  routing with 3,648 hold cells (3,647 HB4xp67), and its fix stage's
+  first round added 1,928 hold cells (+0.2% of cell area on its estimate);
+  the finished figure is not measured;
+- the top's fix stage changed 2,102 cells in top-route-11's first round (1,932
+  in top-route-10's), over the 1,500 that an incremental round should change;
+  hold at global routing now repairs to 27 ps (0fbe103) to move that work
+  ahead of detailed routing, which no run has yet;
 - the slice's own insertion delay (299.7 ps at SS): three trials of the tree
   builder's settings did not lower it (*Slice clock tree and its insertion
   delay*);
 - `make signoff` from a clean checkout on the current scripts has not run, so
-  its time against the 5-hour aim is not measured;
-- the final revision's layout: its slice was routed through the fix stage
-  (setup +9.9 ps at SS, hold +11.4 ps at FF on the stage's own report, 51.9%
-  starting utilization), its finishing stage was stopped by the machine's
-  memory limit, and neither level has a sign-off run.
+  its time against the 5-hour aim is not measured. The slice's sign-off now
+  runs beside the top's routing inside it (fae4f4f);
+- the final revision's layout: the slice's first fix stage (commit 478a558)
+  signed off with slew on 8 signal pins (0.47 ns) and 68.0 ps of clock slew on
+  2 pins at TT (final-signoff-1, SIGNOFF FAIL, 26 passed); its second fix
+  stage split those nets and leaves (e6730a0) but left -20.3 ps of setup from
+  a hold buffer ahead of a split, which the hold repair's setup margin
+  (614c4e1) addresses in a third, running when these figures were written.
+  The final top has no routed run: its first global routing stopped with
+  EST-0104, mended in 36710e6.
 
 The design is not signed off at the top.
 
