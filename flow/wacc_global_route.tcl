@@ -66,14 +66,12 @@ proc retap_early_port_registers {} {
 # by up to 165 ps, so hold is repaired last, at the fast corner, on the balanced tree's
 # global-routing parasitics. With those read from a file, the resizer estimates only the nets that
 # it makes, and the global router reroutes them once at the end. On top-route-5 global routing
-# read the worst hold 9 ps below extraction at FF (-71.9 against -62.8 ps). On top-route-10 hold
-# repaired here to 10 ps (+9.0 ps after it) read -3.3 ps on the routed extraction, 12.3 ps lower,
-# and the fix stage, which repairs to 15 ps, then took 1,735 hold cells and changed 1,932 cells in
-# its first round. The margin is the fix stage's 15 ps and that gap, so that detailed routing
-# starts clean of the fix stage's hold target.
-# Slew is repaired again after it: on top-route-8 the 2,948 hold buffers left 46 pins up to 776 ps
-# over the 320 ps limit and setup at -98.1 ps, from -53.8 ps before them.
-set top_route_hold_margin 27
+# read the worst hold 9 ps below extraction at FF (-71.9 against -62.8 ps), so the margin is 10 ps.
+# On top-route-10 hold repaired here to 10 ps (+9.0 ps after it) read -3.3 ps on the routed
+# extraction, and the fix stage, which repairs to 15 ps, took 1,735 hold cells in its first round.
+# A margin of 27 ps (the fix stage's 15 ps and that 12.3 ps gap) took 7,699 hold cells on the final
+# revision's top and stopped at the resizer's buffer limit (RSZ-0060), so the margin stays 10 ps.
+set top_route_hold_margin 10
 proc repair_hold_on_routes {} {
   global build top_route_hold_margin route_slew_margin
   file delete {*}[glob -nocomplain $build/5_1_grt_hold_*.spef]
