@@ -68,3 +68,13 @@ Its first global routing (commit 33562e8's scripts, 6 threads) stopped with
 retapped: the second balance pass had taken a delay stage out of the database
 on the router's parasitics. Since 36710e6 the retap reads the arrivals on
 parasitics written to SPEF and read back, as the balance passes do.
+
+final-top-2 is the final revision's top from placement with commit e4c5504's
+scripts (hold at global routing repaired to 27 ps), 4 threads. Its tree stage
+inserted 1,628 hold cells. Before hold repair at global routing its
+parasitics read -44.1 ps of hold at FF (total -6,387.0 ps; top-route-10:
+-36.3 and -1,473.8 ps), worst at ``u_issue.issued[4]``. The repair to 27 ps
+inserted 7,699 hold cells, left ``u_issue.issued[6]/SI`` at -43.1 ps, and
+stopped at the resizer's buffer limit (RSZ-0060). The margin went back to
+10 ps (top-route-11 took 1,811 cells there). Why the issue stage's shift
+registers could not be repaired was not traced.

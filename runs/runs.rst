@@ -749,6 +749,16 @@ Hold is at the same corner. A dash is a figure that the stage does not give.
      - -
      - 69.6% (tree stage)
      - final_slice.rst
+   * - final-top-2
+     - ``wacc``, final revision
+     - placement to global routing with commit e4c5504's scripts (hold at global routing to 27 ps): 7,699 hold cells there, stopped at the resizer's buffer limit (RSZ-0060) with ``u_issue.issued[6]/SI`` at -43.1 ps
+     - -0.2 (before hold repair)
+     - -
+     - -43.1
+     - -
+     - -
+     - -
+     - final_slice.rst
 
 The layout pictures are ``wacc_place.png`` (the block after detailed
 placement, slices as their abstracts), ``wacc_slice_cts.png`` (the slice

@@ -63,8 +63,7 @@ was in its first round's routing when these figures were written.
 (make-signoff-3); it has not run on the current scripts. CI passed at commits
 2cbe1bd (19 min 31 s), 690e87e (14 min 24 s), 478a558 (17 min 20 s, both
 revisions' bench, coverage and mutants), 2943ff8 (16 min 36 s), 45be8cd
-(15 min 32 s) and e4c5504 (19 min 31 s, with two layout runs on the machine);
-the commits after e4c5504 change only documents and records.
+(15 min 32 s) and e4c5504 (19 min 31 s, with two layout runs on the machine).
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -130,9 +129,11 @@ Open (the sign-off misses stand in signoff/pending with their figures):
   first round added 1,928 hold cells (+0.2% of cell area on its estimate);
   the finished figure is not measured;
 - the top's fix stage changed 2,102 cells in top-route-11's first round (1,932
-  in top-route-10's), over the 1,500 that an incremental round should change;
-  hold at global routing now repairs to 27 ps (0fbe103) to move that work
-  ahead of detailed routing, which no run has yet;
+  in top-route-10's), over the 1,500 that an incremental round should change.
+  Repairing hold at global routing to 27 ps instead of 10 ps, to move that
+  work ahead of detailed routing, took 7,699 hold cells on the final
+  revision's top and stopped at the resizer's buffer limit (final-top-2), so
+  the margin stays 10 ps;
 - the slice's own insertion delay (299.7 ps at SS): three trials of the tree
   builder's settings did not lower it (*Slice clock tree and its insertion
   delay*);
@@ -146,7 +147,9 @@ Open (the sign-off misses stand in signoff/pending with their figures):
   a hold buffer ahead of a split, which the hold repair's setup margin
   (614c4e1) addresses in a third, running when these figures were written.
   The final top has no routed run: its first global routing stopped with
-  EST-0104, mended in 36710e6.
+  EST-0104, mended in 36710e6, and its second (final-top-2, hold to 27 ps)
+  stopped at the resizer's buffer limit with the issue stage's shift
+  registers at -43.1 ps of hold, which was not traced.
 
 The design is not signed off at the top.
 
