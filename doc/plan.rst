@@ -697,8 +697,15 @@ middle.
 
 The north strip holds the eight buffer macros in one row at its middle with
 their pins toward the merge, the merge and M1 below them, the output queue along
-the north edge under the centred tile pins, and the APB bridge and registers at
-the west end. The tile pins run in bit order, with ``tile_valid``,
+the north edge under the centred tile pins, and the APB bridge at the west end.
+The configuration registers stand in the north strip 80 um west of the output
+queue's control registers, clear of the macros; both sets are fixed there for
+the timing-driven global placement and freed for legalization. Left beside the
+bridge, they made the group write, which takes the datapath's idle term from
+the middle of the block and clears the output queue's group counters, run
+about 720 um from the issue stage to the west edge and back, -76.0 ps at SS
+on top-route-10's global routing. The bridge's side of the crossing has a 1 ns
+bound on a 10 ns clock (+366.6 ps on top-route-11's routing). The tile pins run in bit order, with ``tile_valid``,
 ``tile_ready`` and ``tile_group_end`` between data bits 255 and 256 at the
 middle of the 200 um row. At the cut beside the merge the strip carries the 1,024 result
 wires of the two nearer slices. Over its 55 um height M4 offers about 1,150
