@@ -57,8 +57,18 @@ The same round's hold repair put a BUFx2 (hold16156) at the driver of the
 split net's 50 um wire, ahead of the split's buffer. The resizer guards a hold
 buffer only by the design's worst setup slack, which lay elsewhere. Since
 614c4e1 the fix stage's hold repair keeps 10 ps of setup slack on the paths it
-delays. Its finishing stage was stopped. final-slice-3, the fix stage of
-commit e4c5504 on the same routing, was running when this was written.
+delays. Its finishing stage was stopped.
+
+final-slice-3, the fix stage of commit e4c5504 on the same routing, put the
+same BUFx2 at the same place (hold16162, 67.5 ps into the 12.2 fF wire) and
+ended at -30.3 ps of setup at SS, with hold +11.3 ps and 207 hold buffers in
+its repair round. The setup margin does not hold it back: the resizer
+estimates a hold buffer's delay with the endpoint pin's load, not the wire's,
+so the buffer looked cheaper than it was. A second path,
+``issue_slot[4]`` into ``g_lane[0].u_lane.index_s0[3]``, read -9.0 ps
+through a BUFx2 hold buffer driving 28.1 fF (113.1 ps, 232.1 ps of slew).
+The cure is open: hold delay on these lane inputs belongs next to the
+registers, after the split, or the split's buffer must come first.
 
 The final revision's top
 ------------------------

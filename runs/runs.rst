@@ -739,6 +739,16 @@ Hold is at the same corner. A dash is a figure that the stage does not give.
      - 0 (router)
      - 57.7%
      - final_slice.rst
+   * - final-slice-3
+     - ``wacc_slice``, final revision
+     - fix stage of commit e4c5504 (hold repair with a 10 ps setup margin) on final-slice-1's routing: the same hold buffer ahead of the same split, 207 hold buffers
+     - -30.3
+     - -39
+     - +11.3
+     - 0
+     - 0 (router)
+     - 57.7%
+     - final_slice.rst
    * - final-top-1
      - ``wacc``, final revision
      - placement to global routing with commit 33562e8's scripts: stopped with EST-0104 at the retap of early port registers after a balance pass had removed a delay stage

@@ -63,7 +63,9 @@ was in its first round's routing when these figures were written.
 (make-signoff-3); it has not run on the current scripts. CI passed at commits
 2cbe1bd (19 min 31 s), 690e87e (14 min 24 s), 478a558 (17 min 20 s, both
 revisions' bench, coverage and mutants), 2943ff8 (16 min 36 s), 45be8cd
-(15 min 32 s) and e4c5504 (19 min 31 s, with two layout runs on the machine).
+(15 min 32 s), e4c5504 (19 min 31 s, with two layout runs on the machine) and
+6f41cb1 (21 min 37 s, with two layout runs on the machine); the commits after
+6f41cb1 change only documents and records.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -144,8 +146,10 @@ Open (the sign-off misses stand in signoff/pending with their figures):
   signed off with slew on 8 signal pins (0.47 ns) and 68.0 ps of clock slew on
   2 pins at TT (final-signoff-1, SIGNOFF FAIL, 26 passed); its second fix
   stage split those nets and leaves (e6730a0) but left -20.3 ps of setup from
-  a hold buffer ahead of a split, which the hold repair's setup margin
-  (614c4e1) addresses in a third, running when these figures were written.
+  a hold buffer ahead of a split, and a third with the hold repair's setup
+  margin (614c4e1) put the same buffer in the same place (-30.3 ps,
+  final-slice-3): the resizer prices a hold buffer by the endpoint's load,
+  not the wire's. The cure is open.
   The final top has no routed run: its first global routing stopped with
   EST-0104, mended in 36710e6, and its second (final-top-2, hold to 27 ps)
   stopped at the resizer's buffer limit with the issue stage's shift
@@ -159,7 +163,7 @@ The test command is `make ci`. It runs the bench, coverage and the mutants of
 both revisions through `signoff`, both levels through detailed placement (the
 top on the slice's early views), `signoff run --early` on both levels, and the
 project's own checks with their bad inputs. It took 14 to 23 minutes on 15
-cores, the last time 15 min 32 s at commit 45be8cd while layout runs shared
+cores, the last time 21 min 37 s at commit 6f41cb1 while layout runs shared
 the machine.
 
 | target | what it builds |
