@@ -70,6 +70,21 @@ through a BUFx2 hold buffer driving 28.1 fF (113.1 ps, 232.1 ps of slew).
 The cure is open: hold delay on these lane inputs belongs next to the
 registers, after the split, or the split's buffer must come first.
 
+Its finishing stage wrote the finished database, DEF, netlist and SPEF, and
+its report session was stopped by the machine's memory limit; GDS and views
+followed from those files. final-signoff-3 on it (``-D name=wacc_slice_final``)
+ended SIGNOFF FAIL with 27 checks passed. electrical and clocks now pass (no
+signal pin over the slew limit, clock slew within 60 ps at TT), as do drc,
+lvs, routing, ir, power, gatesim, mutants and goals; hold is +12.6 ps. Two
+checks fail::
+
+   FAIL  slack        35 of 36 items passed
+         fail setup/func/SS: -0.028141 ns (at least 0), issue_row_pair[0] to g_lane[4].u_lane.row_pair_s0[0]$_DFF_P_/D; 2 of 9730 endpoints miss, by 0.035 ns in all
+   ERROR record       0 of 1 items passed
+         error run: runs/signoff.csv has no row for wacc_slice_final: run once with --record, and commit it
+
+The record is written once a run passes otherwise.
+
 The final revision's top
 ------------------------
 

@@ -749,6 +749,16 @@ Hold is at the same corner. A dash is a figure that the stage does not give.
      - 0 (router)
      - 57.7%
      - final_slice.rst
+   * - final-signoff-3
+     - ``wacc_slice``, final revision
+     - full sign-off run on final-slice-3 as ``wacc_slice_final``: SIGNOFF FAIL, 27 passed; electrical and clocks pass; slack fails on 2 of 9,730 endpoints (35 ps in all), record has no row yet
+     - -28.1
+     - -35
+     - +12.6
+     - 0
+     - drc and lvs pass
+     - -
+     - final_slice.rst
    * - final-top-1
      - ``wacc``, final revision
      - placement to global routing with commit 33562e8's scripts: stopped with EST-0104 at the retap of early port registers after a balance pass had removed a delay stage

@@ -57,7 +57,10 @@ top-route-11 (commit bf2fb79) anchors those registers in the north strip and
 repairs setup at the tree stage to a 30 ps margin: +0.4 ps at global routing,
 -7.6 ps of setup and -1.0 ps of hold on its routed extraction, and no signal
 pin over the slew limit, at 69.8% of the core. Its fix stage (commit e4c5504)
-was in its first round's routing when these figures were written.
+repaired setup to +25.1 ps and hold to +11.9 ps on its first round's
+estimates, with 1,928 hold cells; that round's routing stopped on a pin
+without access (DRT-1231), and the stage was rerouting the 29,599 nets near
+the changed cells when these figures were written.
 
 `make signoff` last ran from a clean checkout at commit 94d5e8c
 (make-signoff-3); it has not run on the current scripts. CI passed at commits
@@ -149,7 +152,10 @@ Open (the sign-off misses stand in signoff/pending with their figures):
   a hold buffer ahead of a split, and a third with the hold repair's setup
   margin (614c4e1) put the same buffer in the same place (-30.3 ps,
   final-slice-3): the resizer prices a hold buffer by the endpoint's load,
-  not the wire's. The cure is open.
+  not the wire's. Signed off, final-slice-3 passes 27 checks, electrical and
+  clocks among them, and misses setup on 2 of 9,730 endpoints by 28.1 and
+  6.9 ps (final-signoff-3); its record is not yet written. The cure for those
+  two paths is open.
   The final top has no routed run: its first global routing stopped with
   EST-0104, mended in 36710e6, and its second (final-top-2, hold to 27 ps)
   stopped at the resizer's buffer limit with the issue stage's shift
