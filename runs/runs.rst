@@ -709,6 +709,16 @@ Hold is at the same corner. A dash is a figure that the stage does not give.
      - 0 (router)
      - 69.8%
      - top_route_10.rst
+   * - top-eco-11
+     - ``wacc``
+     - fix stage of commit e4c5504 on top-route-11: first round +25.1 ps setup and +11.9 ps hold on estimates (1,928 hold cells, 2,102 cells changed); DRT-1231, then a reroute of 29,599 nets ended with 1,170 router violations in the channel north of slices 1 and 2; stage failed
+     - +25.1 (estimate)
+     - -
+     - +11.9 (estimate)
+     - -
+     - 1,170 (router)
+     - -
+     - top_route_10.rst
    * - final-slice-1
      - ``wacc_slice``, final revision
      - routing, fix stage and GDS with commit 478a558's flow, 4 threads: 25,163 cells at synthesis, 51.9% starting utilization

@@ -108,3 +108,20 @@ ended at +30.2 ps of setup and +20.0 ps of hold on placement estimates, with
 overflow and ended at +0.4 ps of setup at SS (top-route-10: -76.0 ps), the
 worst now on ``tile_ready`` into the output registers, and +7.7 ps of hold,
 with 1,811 hold cells, at 69.8% of the core.
+
+top-eco-11, the fix stage of commit e4c5504 on top-route-11 (6 threads),
+moved 62 long nets to split buffers and repaired 119 slew pins, setup from
+-7.6 to +25.1 ps by 18 threshold swaps, and hold with 1,928 hold cells to
++11.9 ps on its estimates (414 of 1,116 nets of the select cone held): 2,102
+cells changed. Its routing stopped on a pin without access::
+
+   [ERROR DRT-1231] Pin u_output_queue.skid_data\[448\]$_DFF_P_/SI does not have access point
+   eco round 0: DRT-1231, rerouting the 29599 nets within 3 um of the changed cells
+
+and the reroute of those nets ended at 1,170 violations after 64 iterations
+(53 min 21 s): 502 end-of-line keep-out, 250 shorts, 220 spacing and 86
+end-of-line spacing markers, most on M2 to M4 in the channel between the
+slices' north edges (y 187.9 um) and the tile buffer's macros (y 198.7 um), at
+x 250 to 350 um, where the slice output buffers and the split buffers stand.
+The stage failed there. top-eco-10's first round, with 10,425 nets rerouted
+and no wide reroute, had routed clean.

@@ -59,8 +59,10 @@ repairs setup at the tree stage to a 30 ps margin: +0.4 ps at global routing,
 pin over the slew limit, at 69.8% of the core. Its fix stage (commit e4c5504)
 repaired setup to +25.1 ps and hold to +11.9 ps on its first round's
 estimates, with 1,928 hold cells; that round's routing stopped on a pin
-without access (DRT-1231), and the stage was rerouting the 29,599 nets near
-the changed cells when these figures were written.
+without access (DRT-1231), and the reroute of the 29,599 nets within 3 um of
+the changed cells ended with 1,170 router violations after 64 iterations, in
+the channel between the slices' north edges and the tile buffer (x 250 to
+350 um, y 175 to 200 um). The stage failed there (top-eco-11).
 
 `make signoff` last ran from a clean checkout at commit 94d5e8c
 (make-signoff-3); it has not run on the current scripts. CI passed at commits
@@ -118,9 +120,9 @@ Open (the sign-off misses stand in signoff/pending with their figures):
 - the top's setup in top-signoff-8: -77.5 ps at SS on 247 endpoints, all from
   `tile_ready`, through hold buffers on its select tree. Hold repair now keeps
   off that tree (3ee4404, e4c5504); top-route-11 has no hold cell on those
-  paths and reads -7.6 ps on its routed extraction, which its fix stage was
-  repairing (+25.1 ps on its estimates after the first round's setup repair)
-  when these figures were written;
+  paths and reads -7.6 ps on its routed extraction. Its fix stage reached
+  +25.1 ps on its estimates and then failed in routing (1,170 router
+  violations after a wide reroute, top-eco-11);
 - 45 signal pins over the slew limit at SS in top-signoff-8, every one on a
   result net that a slice output pin drives to the merge. With the placement
   repair's buffers at those pins (61d10b3), top-route-11's routed extraction
