@@ -122,6 +122,8 @@ and the reroute of those nets ended at 1,170 violations after 64 iterations
 (53 min 21 s): 502 end-of-line keep-out, 250 shorts, 220 spacing and 86
 end-of-line spacing markers, most on M2 to M4 in the channel between the
 slices' north edges (y 187.9 um) and the tile buffer's macros (y 198.7 um), at
-x 250 to 350 um, where the slice output buffers and the split buffers stand.
-The stage failed there. top-eco-10's first round, with 10,425 nets rerouted
+x 250 to 350 um. The slice output buffers of the placement repair stand in
+that channel, and top-eco-10's log puts the split buffers of slice output
+nets there too (y 189.4 to 190.8 um); whether they caused the markers was not
+traced. The stage failed there. top-eco-10's first round, with 10,425 nets rerouted
 and no wide reroute, had routed clean.
