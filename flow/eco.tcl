@@ -165,6 +165,56 @@ proc neighbour_nets {cells reach} {
 set eco_round 0
 set router_violations 0
 
+# A pin without access (DRT-1231) stops the detailed router on a net that the round did not touch:
+# a new cell beside it took its access points. The named pin's net and the nets of the cells within
+# 1 um of its cell lose their wires, and the router runs again, up to eco_access_retries times.
+# top-eco-11 rerouted the 29,599 nets within 3 um of every changed cell after one such pin
+# (u_output_queue.skid_data[448]/SI) and ended with 1,170 violations after 64 iterations, where
+# its first attempt had fallen to 1,170 by the second iteration.
+set eco_access_retries 4
+proc access_retry_nets {message} {
+  set block [ord::get_db_block]
+  set nets {}
+  foreach {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $message] {
+    set slash [string last / $pin]
+    set inst_name [string range $pin 0 [expr {$slash - 1}]]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $inst_name]]
+    }
+    if {$inst eq "NULL"} {
+      error "pin without access $pin: no such cell"
+    }
+    set nets [concat $nets [neighbour_nets [list $inst] 1.0]]
+  }
+  if {[llength $nets] == 0} {
+    error "no pin named in: $message"
+  }
+  return [lsort -unique $nets]
+}
+
+proc route_with_access_retries {} {
+  global build eco_round eco_access_retries
+  for {set attempt 0} {1} {incr attempt} {
+    if {![catch {detailed_route -output_drc $build/5_3_eco_drc_$eco_round.rpt -droute_end_iter 64 -verbose 1} message]} {
+      return
+    }
+    if {![string match *DRT-1231* $message] || $attempt >= $eco_access_retries} {
+      error $message
+    }
+    set nets [access_retry_nets $message]
+    puts "eco round $eco_round: $message, rerouting the [llength $nets] nets at that pin's cell and within 1 um of it"
+    global_route -start_incremental
+    foreach net $nets {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+    global_route -end_incremental
+  }
+}
+
 # Reroute what a round touched and read fresh parasitics. Touched nets lose their detailed wires,
 # so the router rebuilds them on the incremental guides.
 proc route_changes {snapshot} {
@@ -191,23 +241,7 @@ proc route_changes {snapshot} {
     return
   }
 
-  # once more after a pin without access, with the nets of every cell within 3 um of a changed one
-  if {[catch {detailed_route -output_drc $build/5_3_eco_drc_$eco_round.rpt -droute_end_iter 64 -verbose 1} message]} {
-    if {![string match *DRT-1231* $message]} {
-      error $message
-    }
-    set wider [neighbour_nets [changed_cells $snapshot] 3.0]
-    puts "eco round $eco_round: $message, rerouting the [llength $wider] nets within 3 um of the changed cells"
-    global_route -start_incremental
-    foreach net $wider {
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
-    }
-    global_route -end_incremental
-    detailed_route -output_drc $build/5_3_eco_drc_$eco_round.rpt -droute_end_iter 64 -verbose 1
-  }
+  route_with_access_retries
   finish_round
 }
 
@@ -346,30 +380,7 @@ proc reroute_detoured_clock_nets {} {
     odb::dbWire_destroy [$net getWire]
   }
   global_route -end_incremental -congestion_report_file $build/5_3_eco_congestion_$eco_round.rpt
-  # once more after a pin without access (top-eco-6b stopped there), with the nets of every cell
-  # within 3 um of the rerouted nets' cells
-  if {[catch {detailed_route -output_drc $build/5_3_eco_drc_$eco_round.rpt -droute_end_iter 64 -verbose 1} message]} {
-    if {![string match *DRT-1231* $message]} {
-      error $message
-    }
-    set cells {}
-    foreach net $nets {
-      foreach iterm [$net getITerms] {
-        lappend cells [$iterm getInst]
-      }
-    }
-    set wider [neighbour_nets [lsort -unique $cells] 3.0]
-    puts "eco round $eco_round: $message, rerouting the [llength $wider] nets within 3 um of the clock nets' cells"
-    global_route -start_incremental
-    foreach net $wider {
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
-    }
-    global_route -end_incremental
-    detailed_route -output_drc $build/5_3_eco_drc_$eco_round.rpt -droute_end_iter 64 -verbose 1
-  }
+  route_with_access_retries
   finish_round
   detoured_clock_nets
 }
@@ -507,6 +518,31 @@ for {set round 0} {$round < $eco_repair_rounds} {incr round} {
   route_changes $snapshot
   if {$whole_level} {
     reroute_detoured_clock_nets
+  }
+}
+
+# A closing round runs when the last round's extraction still misses setup at SS: the resizer
+# repairs setup on that extraction, keeping every buffer, hold is repaired again with its setup
+# margin, and only what changed is rerouted. On final-slice-3 the fix stage's one round put a hold
+# buffer (a BUFx2 driving 12.2 fF over a 50 um net) ahead of a split, and its extraction read
+# -28.1 ps at SS where the round's own estimate had shown none.
+if {![info exists eco_setup_closing]} {
+  set eco_setup_closing 1
+}
+set eco_closing_margin 5
+if {$eco_setup_closing && $eco_round > 0} {
+  set slack [expr {[sta::worst_slack_scene [sta::find_scene slow] max] * 1e12}]
+  puts [format "eco: %.1f ps of setup slack at SS on round %d's extraction" $slack [expr {$eco_round - 1}]]
+  if {$slack < 0} {
+    set snapshot [placement_snapshot]
+    start_round
+    repair_timing -setup -skip_buffer_removal -setup_margin $eco_closing_margin
+    if {[llength [info procs level_hold_fixes]]} {
+      level_hold_fixes
+    }
+    repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_hold_setup_margin
+    legalize_changes $snapshot
+    route_changes $snapshot
   }
 }
 
