@@ -188,7 +188,7 @@ proc access_retry_nets {message} {
     set nets [concat $nets [neighbour_nets [list $inst] 1.0]]
   }
   if {[llength $nets] == 0} {
-    error "no pin named in: $message"
+    error "no pin without access named in the router's log"
   }
   return [lsort -unique $nets]
 }
@@ -196,13 +196,20 @@ proc access_retry_nets {message} {
 proc route_with_access_retries {} {
   global build eco_round eco_access_retries
   for {set attempt 0} {1} {incr attempt} {
-    if {![catch {detailed_route -output_drc $build/5_3_eco_drc_$eco_round.rpt -droute_end_iter 64 -verbose 1} message]} {
+    # the router's message names only its code: the pin is read from the attempt's own log
+    set log $build/5_3_eco_route_${eco_round}_$attempt.log
+    file delete -force $log
+    set command [list detailed_route -output_drc $build/5_3_eco_drc_$eco_round.rpt -droute_end_iter 64 -verbose 1]
+    if {![catch {tee -file $log $command} message]} {
       return
     }
     if {![string match *DRT-1231* $message] || $attempt >= $eco_access_retries} {
       error $message
     }
-    set nets [access_retry_nets $message]
+    set file [open $log]
+    set text [read $file]
+    close $file
+    set nets [access_retry_nets $text]
     puts "eco round $eco_round: $message, rerouting the [llength $nets] nets at that pin's cell and within 1 um of it"
     global_route -start_incremental
     foreach net $nets {
