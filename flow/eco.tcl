@@ -17,8 +17,10 @@ foreach {layer adjustment} $route_adjustments {
 
 # Hold is repaired on extracted parasitics at both corners. Sign-off read the routed slice's worst
 # hold endpoint 6.5 ps below the flow, and flat timing at the top reads block hold about 5 ps worse
-# again, so the margin covers both.
-set eco_hold_margin 15
+# again, so the margin covers both. A level may set its own.
+if {![info exists eco_hold_margin]} {
+  set eco_hold_margin 15
+}
 
 # A hold buffer may not take a path's setup slack below eco_hold_setup_margin. Without it the
 # resizer put a BUFx2 at the driver of a 50 um net split for slew on the final revision's slice,
@@ -414,7 +416,11 @@ if {[llength [info procs level_clock_fixes_measured]] && !$eco_clock_fixes_with_
 }
 
 # A long signal net whose far loads see more than slow_net_slew is split: the loads farther from
-# its driver than half the net's reach go to a buffer at their centroid. repair_design leaves such
+# its driver than half the net's reach go to a buffer halfway between the driver and their
+# centroid. A buffer at the far loads themselves leaves the whole wire on the driver, so its own
+# input reads the slew that the loads did: top-route-11's first fix round put 40 such buffers on
+# single-load nets into the channel between the slices and the tile buffer (y 189 to 191 um),
+# where its routing then stopped with 1,170 violations (top-eco-11). repair_design leaves such
 # a net once its driver is at its largest, since the routed wire's resistance sets the slew there:
 # on the final revision's slice, a BUFx12f drove three lane registers up to 93 um away, which read
 # 0.47 ns at every corner against the limit of 0.32 ns.
@@ -462,11 +468,11 @@ proc split_slow_nets {} {
       }
     }
     if {$worst > $slow_net_slew} {
-      lappend found [list $net $placed $reach $worst]
+      lappend found [list $net $placed $reach $worst $driver_x $driver_y]
     }
   }
   foreach entry $found {
-    lassign $entry net placed reach worst
+    lassign $entry net placed reach worst driver_x driver_y
     set far {}
     set sum_x 0.0
     set sum_y 0.0
@@ -478,8 +484,8 @@ proc split_slow_nets {} {
         set sum_y [expr {$sum_y + $y}]
       }
     }
-    set x [expr {$sum_x / [llength $far] / $units}]
-    set y [expr {$sum_y / [llength $far] / $units}]
+    set x [expr {($sum_x / [llength $far] + $driver_x) / 2.0 / $units}]
+    set y [expr {($sum_y / [llength $far] + $driver_y) / 2.0 / $units}]
     puts [format "%s: %.1f ps at its far loads over %.1f um; %d of %d loads to a buffer at (%.1f, %.1f)" \
       [$net getName] $worst [expr {double($reach) / $units}] [llength $far] [llength $placed] $x $y]
     insert_buffer -buffer_cell $slow_net_buffer -net [$net getName] -load_pins $far -location [list $x $y] \
@@ -528,9 +534,9 @@ for {set round 0} {$round < $eco_repair_rounds} {incr round} {
   }
 }
 
-# A closing round runs when the last round's extraction still misses setup at SS: the resizer
-# repairs setup on that extraction, keeping every buffer, hold is repaired again with its setup
-# margin, and only what changed is rerouted. On final-slice-3 the fix stage's one round put a hold
+# A closing round runs when the last round's extraction still misses setup at SS or hold at FF:
+# the resizer repairs setup on that extraction, keeping every buffer, hold is repaired again with
+# its setup margin, and only what changed is rerouted. On final-slice-3 the fix stage's one round put a hold
 # buffer (a BUFx2 driving 12.2 fF over a 50 um net) ahead of a split, and its extraction read
 # -28.1 ps at SS where the round's own estimate had shown none.
 if {![info exists eco_setup_closing]} {
@@ -539,11 +545,15 @@ if {![info exists eco_setup_closing]} {
 set eco_closing_margin 5
 if {$eco_setup_closing && $eco_round > 0} {
   set slack [expr {[sta::worst_slack_scene [sta::find_scene slow] max] * 1e12}]
-  puts [format "eco: %.1f ps of setup slack at SS on round %d's extraction" $slack [expr {$eco_round - 1}]]
-  if {$slack < 0} {
+  set hold_slack [expr {[sta::worst_slack_scene [sta::find_scene fast] min] * 1e12}]
+  puts [format "eco: setup %.1f ps at SS and hold %.1f ps at FF on round %d's extraction" \
+    $slack $hold_slack [expr {$eco_round - 1}]]
+  if {$slack < 0 || $hold_slack < 0} {
     set snapshot [placement_snapshot]
     start_round
-    repair_timing -setup -skip_buffer_removal -setup_margin $eco_closing_margin
+    if {$slack < 0} {
+      repair_timing -setup -skip_buffer_removal -setup_margin $eco_closing_margin
+    }
     if {[llength [info procs level_hold_fixes]]} {
       level_hold_fixes
     }

@@ -19,6 +19,12 @@ set eco_design_rounds {2}
 # to 34,515, and its detailed routing fell only slowly; their nets are rerouted only after a pin
 # without access (DRT-1231).
 set eco_reroute_neighbours 0
+# The top's flow report on its extraction matched sign-off's hold within 0.1 ps (top-eco-8: +11.43
+# against top-signoff-8's +11.40 ps at FF), so the top repairs to its global routing's 10 ps, not
+# the 15 ps that covers a slice's gap to sign-off. On top-route-11's routed extraction 259 register
+# inputs and clock pins stood under 10 ps and 3,053 under 15 ps, and the 15 ps round took 1,928
+# hold cells, over the 1,500 cells that an incremental round should change.
+set eco_hold_margin 10
 
 # Late port registers move to a buffer of their own on an earlier tap of their own gate's tree. On
 # top-route-4's extraction the port registers' mean was 825.1 ps at SS, with column 0's skid
