@@ -85,6 +85,65 @@ checks fail::
 
 The record is written once a run passes otherwise.
 
+final-slice-4
+-------------
+
+The fix stage of commit f2937f8, on the same routing with 6 threads, ends
+with a closing round whenever its last extraction still misses setup. Its
+three rounds repeated final-slice-3's work (26 cells, then 0, then 238 with
+229 hold buffers), and the third round's extraction read -39.5 ps at SS on
+the same path. The closing round repaired setup on that extraction without
+removing a buffer. The resizer swapped the threshold voltage of three cells
+on the failing paths and reached +6.7 ps on its estimate, and hold repair
+added 10 hold buffers. The 13 changed cells were rerouted with 39 nets and
+0 router violations.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - final-slice-3
+     - final-slice-4
+   * - setup at SS (flow's report on the extraction)
+     - -30.3 ps
+     - +6.7 ps
+   * - hold at FF
+     - +11.3 ps
+     - +15.0 ps
+   * - router violations
+     - 0
+     - 0
+   * - fill markers (router's checker, before and after)
+     - not run (report stopped)
+     - 363 and 363
+
+Its finishing stage took 314 s, run beside the top's fix stage. Its first
+attempt had been stopped by the machine's memory limit in its report session,
+and the stage was run again from the fix stage's database.
+
+final-signoff-4
+---------------
+
+``signoff run signoff/wacc_slice.toml -D design=designs/wacc_slice_final.json
+-D name=wacc_slice_final -D build_root=build/final --record`` on
+final-slice-4 ended SIGNOFF PASS with 28 checks passed (levels, frozen,
+antenna, rebuilt, faults and record not applicable) in 906 s::
+
+   PASS  slack        36 of 36 items passed
+   PASS  clocks       10 of 10 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  drc          3 of 3 items passed
+   SIGNOFF PASS wacc_slice_final: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its figures: setup +6.7 ps at SS, hold +13.8 ps, port skew 42.7 ps, clock
+slew 30.3 ps, IR drop 0.38% (2.69 mV), 53.1 mW, 25,156 cells at synthesis
+and 4,753.2 um2 of cell area. The run wrote the first rows of
+``wacc_slice_final`` into runs/signoff.csv. Its mutant check passed its bars
+with seven survivors, four of them in the bias registers; they are listed
+with the base's in *Winograd output accumulator specification*,
+Verification, or killed by the tests named there. The drc check ran on 51 of
+the die's 255 windows.
+
 The final revision's top
 ------------------------
 
@@ -103,3 +162,20 @@ inserted 7,699 hold cells, left ``u_issue.issued[6]/SI`` at -43.1 ps, and
 stopped at the resizer's buffer limit (RSZ-0060). The margin went back to
 10 ps (top-route-11 took 1,811 cells there). Why the issue stage's shift
 registers could not be repaired was not traced.
+
+final-top-3 is the final revision's top from final-top-2's placement (the
+current placement scripts, which differ from final-top-2's run only in the
+slice views that its record names) through global routing with commit
+f2937f8's scripts and final-slice-3's views, 6 threads. The tree stage took
+263 s and inserted 1,411 hold cells (+40.2 ps of setup and +20.0 ps of hold on
+its estimates, 69.6% of the core). Global routing took 2,561 s and ended at
+70.0% with setup -11.0 ps at SS and hold -8.6 ps at FF. Its hold repair found
+1,650 endpoints under its 10 ps margin, inserted 18 hold cells and stopped
+with RSZ-0064 at -10.1 ps against that margin. The worst hold path runs from
+``tile_ready`` through four cells of its select tree into
+``u_output_queue.tile_data[264]``, whose clock arrives 77 ps after the port's
+reference (392.3 ps against 315.1 ps at FF). Setup misses on the same port,
+worst -10.9 ps into ``u_output_queue.tile_valid`` and -7.3 ps into
+``tile_data[64]`` (total -28.1 ps on five endpoints). Both budgets of
+``tile_ready`` bind on the output registers at once, so hold delay there
+costs setup directly. The run stopped after global routing.

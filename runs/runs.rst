@@ -789,6 +789,36 @@ Hold is at the same corner. A dash is a figure that the stage does not give.
      - -
      - -
      - final_slice.rst
+   * - final-slice-4
+     - ``wacc_slice``, final revision
+     - fix stage of commit f2937f8 on final-slice-1's routing, 6 threads: three rounds as final-slice-3 (-39.5 ps on the third round's extraction), then a closing round of 3 threshold-voltage swaps and 10 hold buffers; finished to GDS and views
+     - +6.7
+     - 0
+     - +15.0
+     - 0
+     - 0 router violations
+     - 57.7%
+     - final_slice.rst
+   * - final-signoff-4
+     - ``wacc_slice``, final revision
+     - full sign-off run on final-slice-4 as ``wacc_slice_final`` with ``--record``: SIGNOFF PASS, 28 passed; port skew 42.7 ps, clock slew 30.3 ps, IR drop 0.38%, 53.1 mW
+     - +6.7
+     - 0
+     - +13.8
+     - 0
+     - drc and lvs pass
+     - -
+     - final_slice.rst
+   * - final-top-3
+     - ``wacc``, final revision
+     - final-top-2's placement, tree stage and global routing with commit f2937f8's scripts and final-slice-3's views, 6 threads: 1,411 hold cells at the tree stage, 18 at global routing (RSZ-0064); ``tile_ready`` misses setup and hold on the output registers
+     - -10.9
+     - -28
+     - -8.6
+     - -
+     - -
+     - 70.0%
+     - final_slice.rst
 
 The layout pictures are ``wacc_place.png`` (the block after detailed
 placement, slices as their abstracts), ``wacc_slice_cts.png`` (the slice

@@ -147,21 +147,15 @@ Open (the sign-off misses stand in signoff/pending with their figures):
 - `make signoff` from a clean checkout on the current scripts has not run, so
   its time against the 5-hour aim is not measured. The slice's sign-off now
   runs beside the top's routing inside it (fae4f4f);
-- the final revision's layout: the slice's first fix stage (commit 478a558)
-  signed off with slew on 8 signal pins (0.47 ns) and 68.0 ps of clock slew on
-  2 pins at TT (final-signoff-1, SIGNOFF FAIL, 26 passed); its second fix
-  stage split those nets and leaves (e6730a0) but left -20.3 ps of setup from
-  a hold buffer ahead of a split, and a third with the hold repair's setup
-  margin (614c4e1) put the same buffer in the same place (-30.3 ps,
-  final-slice-3): the resizer prices a hold buffer by the endpoint's load,
-  not the wire's. Signed off, final-slice-3 passes 27 checks, electrical and
-  clocks among them, and misses setup on 2 of 9,730 endpoints by 28.1 and
-  6.9 ps (final-signoff-3); its record is not yet written. The cure for those
-  two paths is open.
-  The final top has no routed run: its first global routing stopped with
-  EST-0104, mended in 36710e6, and its second (final-top-2, hold to 27 ps)
-  stopped at the resizer's buffer limit with the issue stage's shift
-  registers at -43.1 ps of hold, which was not traced.
+- the final revision's top. Its slice is signed off: the fix stage's closing
+  round (f2937f8) swapped the threshold voltage of three cells on the two
+  paths that final-slice-3 missed, and final-signoff-4 on final-slice-4 ended
+  SIGNOFF PASS with 28 checks (setup +6.7 ps, hold +13.8 ps, port skew
+  42.7 ps), its record written. The final top has no routed run. final-top-3
+  (final-top-2's placement, f2937f8's tree and global routing) reads -10.9 ps
+  of setup and -8.6 ps of hold at global routing, both on `tile_ready` into
+  the output registers, whose window between the port's two budgets is too
+  narrow at their clock arrival.
 
 The design is not signed off at the top.
 
