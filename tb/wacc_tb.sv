@@ -435,8 +435,16 @@ module wacc_tb;
 
     // traffic
 
+    // products over all 24 bits, or within +-product_range when that is set
+    int product_range;
+
     function beat_data_t random_data();
       beat_data_t data;
+      if (product_range > 0) begin
+        for (int j = 0; j < PROD_DATA_WIDTH / PRODUCT_WIDTH; j++)
+          data[PRODUCT_WIDTH * j +: PRODUCT_WIDTH] = PRODUCT_WIDTH'(int'($urandom_range(2 * product_range)) - product_range);
+        return data;
+      end
       for (int w = 0; w < PROD_DATA_WIDTH / 32; w++)
         data[32 * w +: 32] = $urandom;
       return data;
@@ -1021,11 +1029,12 @@ module wacc_tb;
       int window [4][2];
 
 `ifdef WACC_FINAL
-      // every bias set and ReLU on, so that the load window exercises the bias add and ReLU
+      // Every bias set and ReLU on, so that the load window exercises the bias add and ReLU. Bit c
+      // of channel c is set and bit c + 8 (mod 16) clear, so every bit of the read path sees both values.
       if (final_stimulus) begin
         for (int k = 0; k < SLICES; k++)
           for (int c = 0; c < CHANNELS; c++)
-            write_bias(k, c, 16'($urandom));
+            write_bias(k, c, (16'($urandom) | 16'(1 << c)) & ~16'(1 << ((c + 8) % CHANNELS)));
         set_relu(1);
       end
 `endif
@@ -1071,9 +1080,44 @@ module wacc_tb;
       $display("FIGURE load_end_ns %0.1f", load_end);
       $display("FIGURE idle_start_ns %0.1f", idle_start);
       $display("FIGURE idle_end_ns %0.1f", $realtime);
+
+`ifdef WACC_FINAL
+      // Every bias read back, and ReLU off, since it would hide a wrong bias under a tile of zeros.
+      // The wake-up layer's tiles then show whether a read moved any bias.
+      if (final_stimulus) begin
+        expect_biases();
+        set_relu(0);
+        wait_clk(40);
+      end
+`endif
+
+      // Small products put most elements near 0, so the sums cross it and every adder of the
+      // transform carries through its upper bits, which full-range products seldom do.
+      product_range = 4;
       queue_layer(40, 48, 1);
       wait_drained();
+      product_range = 0;
       expect_quiet_state();
+
+`ifdef WACC_FINAL
+      if (final_stimulus) begin
+        // Channel 0 of each slice written again, then channel 15, which was written last, read
+        // back. Neither access may move another channel's bias, as the next layer's tiles show.
+        for (int k = 0; k < SLICES; k++) begin
+          write_bias(k, 0, model.bias[k][0] ^ 16'($urandom_range(16'hffff, 1)));
+          expect_bias(k, CHANNELS - 1);
+        end
+        queue_layer(16, CHANNELS, 1);
+        wait_drained();
+
+        // a core reset returns every bias to 0
+        core_reset(0, 0);
+        wait_clk(40);
+        queue_layer(0, CHANNELS, 1);
+        wait_drained();
+        expect_quiet_state();
+      end
+`endif
 
       $display("FIGURE products_per_cycle %0.3f", accumulate_rate);
       $display("FIGURE final_pass_products_per_cycle %0.3f", final_rate);
