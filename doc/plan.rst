@@ -1070,8 +1070,14 @@ The ten runs are selected with ``+test=NAME``.
      - All 128 slots over four input channels, then 96 slots over three,
        with the producer always valid and the tile port always ready. Then
        400 idle cycles with the clock running, and a single-channel layer
-       that wakes the block. In the final revision every bias is set and
-       ReLU is on.
+       that wakes the block. Its products lie between -4 and 4, so that the
+       sums cross 0 and every adder of the transform carries through its
+       upper bits. In the final revision every bias is set and ReLU is on for
+       the load. After the idle cycles every bias is read back and ReLU is
+       turned off for the wake-up layer. Channel 0 of each slice is then
+       written again and channel 15 read back, and a layer over every
+       channel must show the other biases unchanged. A core reset follows,
+       after which a layer over every channel must show every bias 0.
    * - ``backpressure``
      - A final pass into a blocked tile port until the buffer fills and the
        product port stops, with STATUS.LEVEL and refused configuration
@@ -1177,14 +1183,18 @@ final revision the load window starts after the 64 bias writes.
      - 7,361.0, 7,761.0
    * - ``cycles``
      - 3,565
-     - 8,118
+     - 13,655
 
-In the last mutant run the testbench caught 29 of 30 mutants over all modules,
-with one more proved equivalent, and 17 of 20 in the control logic. Four
-mutants survive. No legal stimulus can show them, and they are listed here
-rather than removed from the count or from the RTL. In the final revision the
-testbench caught 29 of 30 and 17 of 20, with the same four survivors, and all
-eight mutants drawn in the new logic.
+In the last mutant run of the top the testbench caught 29 of 30 mutants over
+all modules, with one more proved equivalent, and 17 of 20 in the control
+logic, leaving four survivors. In the final revision it caught 29 of 30 and 17
+of 20, with the same four survivors, and all eight mutants drawn in the new
+logic. The slice's own runs draw their mutants inside ``u_slice_0`` and run
+the workload alone. Their last runs caught 30 of 30 and 17 of 20 in the base
+revision, and 30 of 30 and 18 of 20 in the final revision, including all twelve
+mutants drawn in the bias registers. Three more mutants survive there, two of
+them in both revisions. No legal stimulus can show any of the seven survivors,
+and they are listed here rather than removed from the count or from the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -1203,6 +1213,23 @@ eight mutants drawn in the new logic.
    * - ``wacc_slice_lane``: the registered reset of one lane stuck at 0
      - The lane's valid bits follow P1, which is reset, so its state drains
        inside the 32-cycle minimum reset.
+   * - ``wacc_slice_lane``: the reset value of one lane's ``valid_s0``
+       inverted
+     - The lane makes one extra write in the first cycles after the reset,
+       from the tag and products left in P1, and it lands before any beat
+       transferred after the release can write. Every accumulator is
+       undefined after a core reset until the first pass of its slot, which
+       overwrites the word.
+   * - ``wacc_slice_transform``: the registered reset stuck at 0 in the
+       reset of ``finish_s1``
+     - ``finish_s1`` follows ``valid_s0``, which is reset, so it is 0 from
+       the second cycle of the 32-cycle minimum reset.
+   * - ``wacc_acc_ram``: ``~test_mode`` stuck at 1 in the macro enable of
+       one lane
+     - ``test_mode`` is 0 in ``func`` mode. In ``shift`` mode the write
+       enable still takes ``~test_mode``, so the macro can only be read. A
+       read changes no word, and its data reaches only the capture register,
+       which loads from its scan chain while shifting.
    * - ``wacc_apb_bridge``: the held access (address, direction, data and
        strobes) loaded in every ``pclk`` cycle
      - A compliant APB master holds ``apb_paddr`` and the other access
