@@ -139,9 +139,16 @@ Its figures: setup +6.7 ps at SS, hold +13.8 ps, port skew 42.7 ps, clock
 slew 30.3 ps, IR drop 0.38% (2.69 mV), 53.1 mW, 25,156 cells at synthesis
 and 4,753.2 um2 of cell area. The run wrote the first rows of
 ``wacc_slice_final`` into runs/signoff.csv. Its mutant check passed its bars
-with seven survivors, four of them in the bias registers; they are listed
-with the base's in *Winograd output accumulator specification*,
-Verification, or killed by the tests named there. The drc check ran on 51 of
+with seven survivors, four of them in the bias registers. The workload test
+was extended afterwards (bias read-back with every bit both ways, a rewrite of
+one channel, a core reset after bias writes, and a layer of small products
+that carries every transform adder through its upper bits), and a later
+``--only design,bench,mutants`` run of the final slice caught 30 of 30 and
+18 of 20, all twelve bias mutants among them. The survivors that no legal
+stimulus shows are listed in *Winograd output accumulator specification*,
+Verification. final-signoff-4 itself ran the earlier workload (8,118 cycles
+against 13,655 now), so its bench figures in runs/signoff.csv are the earlier
+ones. The drc check ran on 51 of
 the die's 255 windows.
 
 The final revision's top

@@ -127,3 +127,36 @@ that channel, and top-eco-10's log puts the split buffers of slice output
 nets there too (y 189.4 to 190.8 um); whether they caused the markers was not
 traced. The stage failed there. top-eco-10's first round, with 10,425 nets rerouted
 and no wide reroute, had routed clean.
+
+top-eco-12
+----------
+
+The fix stage of commit f2937f8 on top-route-11, 8 threads, reroutes only
+the nets at a pin without access and within 1 um of its cell, and reads that
+pin from the router's own log (the error message carries only its code). The
+first attempt stopped on that second point; the second ran the same first
+round as top-eco-11, met the same pin, rerouted 57 nets, and started the
+router again on the round's 12,084 nets::
+
+   iteration   0       1      2      3      4      5      6      7
+   markers     16,205  4,499  3,312  1,352  1,186  1,175  1,174  1,174
+
+It was stopped at 1,174 markers. The wide reroute had not caused top-eco-11's
+failure: the same markers, in the same channel, came back with 57 nets
+rerouted. Two things of the round's own put cells into that channel:
+
+- 62 split buffers, 40 of them on single-load nets and placed at the load,
+  so at y 189 to 191 um. A buffer at the far load leaves the whole wire on the
+  driver, and its own input then reads the slew that the load did.
+- 1,928 hold cells for a 15 ps margin. On top-route-11's extraction 2 register
+  inputs and clock pins stood under 5 ps of hold, 52 under 8 ps, 259 under
+  10 ps and 3,053 under 15 ps (1,835 of them register data and scan inputs),
+  and 219 of those under 15 ps lay in the channel (x 240 to 360 um, y 170 to
+  205 um).
+
+The 15 ps margin covers a slice's gap to sign-off. The top's flow report
+matched sign-off's hold within 0.1 ps (top-eco-8: +11.43 ps, top-signoff-8:
++11.40 ps at FF), so since commit bf988e6 the top's fix stage repairs hold to
+10 ps, its global routing's margin, and a split buffer goes halfway between
+the driver and the far loads' centroid. A closing round now repairs hold as
+well as setup when the last extraction misses either.
