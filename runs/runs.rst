@@ -701,7 +701,7 @@ Hold is at the same corner. A dash is a figure that the stage does not give.
      - top_route_10.rst
    * - top-route-11
      - ``wacc``
-     - placement to detailed routing with the configuration registers anchored 80 um west of the tile port's registers and setup repaired to 30 ps at the tree stage (commit bf2fb79), 6 threads: +0.4 ps of setup at global routing; routed extraction -7.6 ps on ``tile_ready`` into the output registers, hold -1.0 ps, no slew pin over the limit
+     - placement to detailed routing with the configuration registers anchored 80 um west of the tile port's registers and setup repaired to 30 ps at the tree stage (commit bf2fb79), 6 threads: +0.4 ps of setup at global routing; routed extraction -7.6 ps on ``tile_ready`` into the output registers, hold -1.0 ps, 62 signal pins over the slew limit (worst 527.4 ps)
      - -7.6
      - -36
      - -1.0

@@ -107,7 +107,11 @@ ended at +30.2 ps of setup and +20.0 ps of hold on placement estimates, with
 1,827 hold cells, at 69.5% of the core. Global routing took 2,117 s to 0
 overflow and ended at +0.4 ps of setup at SS (top-route-10: -76.0 ps), the
 worst now on ``tile_ready`` into the output registers, and +7.7 ps of hold,
-with 1,811 hold cells, at 69.8% of the core.
+with 1,811 hold cells, at 69.8% of the core. Detailed routing ended with 0
+violations. The flow's report on its extraction reads setup -7.6 ps at SS on
+``tile_ready`` into the output registers, hold -0.98 ps at FF, and 62 signal
+pins over the 320 ps slew limit, worst 527.4 ps at ``_19369_/A2``, most of
+them select inputs of the merge fed from slice output pins.
 
 top-eco-11, the fix stage of commit e4c5504 on top-route-11 (6 threads),
 moved 62 long nets to split buffers and repaired 119 slew pins, setup from

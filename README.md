@@ -55,8 +55,10 @@ select paths; it showed the group write's 720 um detour through the
 configuration registers at the west edge (-76.0 ps at global routing).
 top-route-11 (commit bf2fb79) anchors those registers in the north strip and
 repairs setup at the tree stage to a 30 ps margin: +0.4 ps at global routing,
--7.6 ps of setup and -1.0 ps of hold on its routed extraction, and no signal
-pin over the slew limit, at 69.8% of the core. Its fix stage (commit e4c5504)
+-7.6 ps of setup and -1.0 ps of hold on its routed extraction, and 62 signal
+pins over the slew limit (worst 527.4 ps at `_19369_/A2`), at 69.8% of the
+core. An earlier version of this page said it had none; the flow's report on
+that extraction lists them. Its fix stage (commit e4c5504)
 repaired setup to +25.1 ps and hold to +11.9 ps on its first round's
 estimates, with 1,928 hold cells; that round's routing stopped on a pin
 without access (DRT-1231), and the reroute of the 29,599 nets within 3 um of
@@ -124,10 +126,12 @@ Open (the sign-off misses stand in signoff/pending with their figures):
   +25.1 ps on its estimates and then failed in routing (1,170 router
   violations after a wide reroute, top-eco-11);
 - 45 signal pins over the slew limit at SS in top-signoff-8, every one on a
-  result net that a slice output pin drives to the merge. With the placement
-  repair's buffers at those pins (61d10b3), top-route-11's routed extraction
-  has no pin over the limit; the fix stage also splits long nets whose far
-  loads pass 300 ps (e6730a0);
+  result net that a slice output pin drives to the merge. top-route-11's routed
+  extraction, with the placement repair's buffers at those pins (61d10b3),
+  still has 62 pins over the limit (worst 527.4 ps), most of them merge select
+  inputs in the channel under the tile buffer; the fix stage splits long nets
+  whose far loads pass 300 ps (e6730a0), and no fix stage on top-route-11 has
+  routed;
 - flat timing on top-eco-8 and slice-7c: setup -37.8 ps and hold -10.4 ps at
   SS, hold -5.5 ps at FF; not yet run on a later top;
 - the floorplan check on the finished top: 0.703 of the core in top-eco-8
