@@ -81,6 +81,7 @@ revisions' bench, coverage and mutants), 2943ff8 (16 min 36 s), 45be8cd
 | coverage | 90% of lines and branches | base 420 of 422 lines and 173 of 174 branches, final 464 of 466 and 192 of 193 (block); 100% and 100% (slice) | CI at 478a558, slice-signoff-6 |
 | mutants caught | 85% of 30, 70% of 20 in control | 96.7% and 85% in both revisions | CI at 2943ff8 |
 | slice setup and hold, every corner | slack of at least 0 | setup +6.4 ps at SS, hold +12.1 ps at FF (slice-signoff-6: +6.7 and +10.1 ps) | slice-7c, signed off again on the current RTL in slice-signoff-8 (SIGNOFF PASS); slice-signoff-6 and make-signoff-3 (SIGNOFF PASS) |
+| final revision's slice setup and hold, every corner | slack of at least 0 | setup +6.7 ps at SS, hold +13.8 ps; port skew 42.7 ps, clock slew 30.3 ps, IR drop 0.38%, 53.1 mW | final-signoff-4 (SIGNOFF PASS) on final-slice-4 |
 | slice port skew | at most 50 ps | 36.2 ps at SS (slice-7, before the fix stage's second clock round: 59.2 ps) | slice-7c; slice-signoff-6: 45.1 ps |
 | top setup and hold | slack of at least 0 | setup -77.5 ps at SS on 247 endpoints (worst from `tile_ready` into the output queue through hold buffers on its tree), hold +11.4 ps at FF (top-signoff-7: -46.3 ps and +5.8 ps); on top-route-11's routed extraction before its fix stage, setup -7.6 ps at SS and hold -1.0 ps (flow's report) | top-signoff-8 (top-eco-8 on top-route-8); top-route-11 |
 | top port skew, clock slew | at most 50 ps, 60 ps | port skew 45.0 ps at SS, 38.3 ps at TT, 36.0 ps at FF (0 of 2,911 port registers over); clock slew 45.0 ps (top-signoff-7: 92.5 ps at SS and 41.3 ps) | top-signoff-8 |
@@ -115,7 +116,9 @@ project's own checks, each shown failing on a bad input; `make handoff`, which
 builds GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC a mode for
 each level (*Winograd output accumulator integration*); the final revision's
 RTL, its tests, the proof that its column stage with bias 0 equals the
-base's, and the check that its tile stream equals the base's.
+base's, and the check that its tile stream equals the base's; the final
+revision's slice signed off (final-signoff-4 on final-slice-4: SIGNOFF PASS,
+28 checks passed, its rows written to runs/signoff.csv).
 
 Open (the sign-off misses stand in signoff/pending with their figures):
 
