@@ -819,6 +819,26 @@ Hold is at the same corner. A dash is a figure that the stage does not give.
      - -
      - 70.0%
      - final_slice.rst
+   * - top-eco-12
+     - ``wacc``
+     - fix stage of commit f2937f8 on top-route-11, 8 threads: the same first round as top-eco-11 (2,102 cells), 57 nets rerouted after a pin without access, then 1,174 router markers from the fifth iteration on; stopped
+     - -
+     - -
+     - -
+     - -
+     - 1,174 (stopped)
+     - -
+     - top_route_10.rst
+   * - top-eco-13
+     - ``wacc``
+     - fix stage of commit bf988e6 on top-route-11, 8 threads: hold to 10 ps (243 hold cells, 411 cells changed), splits halfway to their far loads; 76 nets rerouted after a pin without access; failed at 915 router violations in the channel above slice 1, on the merge's wide select nets
+     - +25.1 (round 0's estimate)
+     - -
+     - +10.0 (round 0's estimate)
+     - -
+     - 915
+     - -
+     - top_route_10.rst
 
 The layout pictures are ``wacc_place.png`` (the block after detailed
 placement, slices as their abstracts), ``wacc_slice_cts.png`` (the slice

@@ -164,3 +164,26 @@ matched sign-off's hold within 0.1 ps (top-eco-8: +11.43 ps, top-signoff-8:
 10 ps, its global routing's margin, and a split buffer goes halfway between
 the driver and the far loads' centroid. A closing round now repairs hold as
 well as setup when the last extraction misses either.
+
+top-eco-13
+----------
+
+The fix stage of commit bf988e6 on top-route-11, 8 threads. The first round
+moved 62 long nets to split buffers (26 of them still in the channel, since
+driver and loads both lie there), repaired 119 slew pins with 74 buffers and
+4 resized cells, setup from -7.6 to +25.1 ps by 18 threshold swaps, and hold
+on 261 endpoints with 243 hold cells to its 10 ps margin: 411 cells changed
+and 6,740 nets to reroute (top-eco-11: 2,102 and 12,084). Its routing met
+another pin without access (``u_output_queue.slot_following[7]/SE``),
+rerouted 76 nets and started again::
+
+   iteration   0       1      2      3      4    5    6    7 ... 63
+   markers     15,818  4,160  3,107  1,200  973  948  932  932 ... 915
+
+The stage failed with 915 router violations, 524 of them on M2, most at x 240
+to 320 um and y 185 to 195 um: the channel above slice 1 and the mouth of the
+channel between slices 1 and 2. The nets with the most markers, after the
+supplies, are the merge's select nets (net9333 to net9369, with 84 to 109
+loads each), which run along that channel. Each is rerouted whole when one of
+its loads gets a hold cell or a split, so the round's changes there cost
+whole wide nets.
