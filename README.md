@@ -64,7 +64,16 @@ estimates, with 1,928 hold cells; that round's routing stopped on a pin
 without access (DRT-1231), and the reroute of the 29,599 nets within 3 um of
 the changed cells ended with 1,170 router violations after 64 iterations, in
 the channel between the slices' north edges and the tile buffer (x 250 to
-350 um, y 175 to 200 um). The stage failed there (top-eco-11).
+350 um, y 175 to 200 um). The stage failed there (top-eco-11). With only the
+pin's own neighbourhood rerouted (57 nets) the same markers came back
+(top-eco-12, 1,174), so the wide reroute was not the cause. The fix stage of
+commit bf988e6 repairs the top's hold to 10 ps and splits a slow net halfway
+to its far loads: 411 cells changed in its first round instead of 2,102, but
+its routing still ended at 915 violations in the channel above slice 1, on
+the merge's select nets of 84 to 109 loads, which each hold cell or split on
+one of their loads reroutes whole (top-eco-13, *Top hold repair off the
+select tree, and the configuration registers moved*). No fix stage on
+top-route-11 has routed.
 
 `make signoff` last ran from a clean checkout at commit 94d5e8c
 (make-signoff-3); it has not run on the current scripts. CI passed at commits
@@ -126,8 +135,9 @@ Open (the sign-off misses stand in signoff/pending with their figures):
   `tile_ready`, through hold buffers on its select tree. Hold repair now keeps
   off that tree (3ee4404, e4c5504); top-route-11 has no hold cell on those
   paths and reads -7.6 ps on its routed extraction. Its fix stage reached
-  +25.1 ps on its estimates and then failed in routing (1,170 router
-  violations after a wide reroute, top-eco-11);
+  +25.1 ps on its estimates and then failed in routing, at 1,170, 1,174 and
+  915 router violations in the channel above slice 1 (top-eco-11 to
+  top-eco-13);
 - 45 signal pins over the slew limit at SS in top-signoff-8, every one on a
   result net that a slice output pin drives to the merge. top-route-11's routed
   extraction, with the placement repair's buffers at those pins (61d10b3),
