@@ -154,10 +154,12 @@ Open (the sign-off misses stand in signoff/pending with their figures):
   the finished figure is not measured;
 - the top's fix stage changed 2,102 cells in top-route-11's first round (1,932
   in top-route-10's), over the 1,500 that an incremental round should change.
-  Repairing hold at global routing to 27 ps instead of 10 ps, to move that
-  work ahead of detailed routing, took 7,699 hold cells on the final
-  revision's top and stopped at the resizer's buffer limit (final-top-2), so
-  the margin stays 10 ps;
+  Repairing hold at global routing to 27 ps instead of 10 ps took 7,699 hold
+  cells on the final revision's top and stopped at the resizer's buffer limit
+  (final-top-2), so that margin stays 10 ps. With the fix stage's own hold
+  margin at 10 ps as well, the first round changed 411 cells (top-eco-13), but
+  that round has not routed, so the figure for a complete fix stage is not
+  measured;
 - the slice's own insertion delay (299.7 ps at SS): three trials of the tree
   builder's settings did not lower it (*Slice clock tree and its insertion
   delay*);
