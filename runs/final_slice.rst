@@ -185,4 +185,11 @@ reference (392.3 ps against 315.1 ps at FF). Setup misses on the same port,
 worst -10.9 ps into ``u_output_queue.tile_valid`` and -7.3 ps into
 ``tile_data[64]`` (total -28.1 ps on five endpoints). Both budgets of
 ``tile_ready`` bind on the output registers at once, so hold delay there
-costs setup directly. The run stopped after global routing.
+costs setup directly.
+
+Its detailed routing (6 threads, 3,401 s) ended with 0 violations after seven
+iterations. The flow's report on its extraction reads setup -23.4 ps at SS
+(total -361.7 ps), all on ``tile_ready`` into the output registers, worst
+``u_output_queue.tile_data[269]``, hold +1.7 ps at FF, 70.0% of the core, and
+23 signal pins over the slew limit, worst 635.1 ps at ``_21905_/A2``. It has
+no fix stage yet.

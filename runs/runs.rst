@@ -811,12 +811,12 @@ Hold is at the same corner. A dash is a figure that the stage does not give.
      - final_slice.rst
    * - final-top-3
      - ``wacc``, final revision
-     - final-top-2's placement, tree stage and global routing with commit f2937f8's scripts and final-slice-3's views, 6 threads: 1,411 hold cells at the tree stage, 18 at global routing (RSZ-0064); ``tile_ready`` misses setup and hold on the output registers
-     - -10.9
-     - -28
-     - -8.6
-     - -
-     - -
+     - final-top-2's placement, tree stage, global and detailed routing with commit f2937f8's scripts and final-slice-3's views, 6 threads: 1,411 hold cells at the tree stage, 18 at global routing (RSZ-0064), where ``tile_ready`` missed setup (-10.9 ps) and hold (-8.6 ps) on the output registers; routed extraction (figures here) with 23 signal pins over the slew limit, no fix stage
+     - -23.4
+     - -362
+     - +1.7
+     - 0
+     - 0
      - 70.0%
      - final_slice.rst
    * - top-eco-12

@@ -170,11 +170,13 @@ Open (the sign-off misses stand in signoff/pending with their figures):
   round (f2937f8) swapped the threshold voltage of three cells on the two
   paths that final-slice-3 missed, and final-signoff-4 on final-slice-4 ended
   SIGNOFF PASS with 28 checks (setup +6.7 ps, hold +13.8 ps, port skew
-  42.7 ps), its record written. The final top has no routed run. final-top-3
-  (final-top-2's placement, f2937f8's tree and global routing) reads -10.9 ps
-  of setup and -8.6 ps of hold at global routing, both on `tile_ready` into
-  the output registers, whose window between the port's two budgets is too
-  narrow at their clock arrival.
+  42.7 ps), its record written. The final top is routed but has no fix stage.
+  final-top-3 (final-top-2's placement, f2937f8's tree and routing) read
+  -10.9 ps of setup and -8.6 ps of hold at global routing, both on
+  `tile_ready` into the output registers, whose window between the port's two
+  budgets is too narrow at their clock arrival. Its routed extraction reads
+  -23.4 ps of setup on the same port, +1.7 ps of hold and 23 signal pins over
+  the slew limit.
 
 The design is not signed off at the top.
 
