@@ -187,3 +187,12 @@ supplies, are the merge's select nets (net9333 to net9369, with 84 to 109
 loads each), which run along that channel. Each is rerouted whole when one of
 its loads gets a hold cell or a split, so the round's changes there cost
 whole wide nets.
+
+The select nets' own changes come mostly from the slew repair, which the top's
+fix stage runs to 20% below the limit, so that the nets between 256 and
+320 ps (within the limit) are buffered again too. A trial of the first round
+on top-route-11 with that margin at 0 and no split of a net of more than 32
+loads (settings not committed) found 3 slew pins left after the splits,
+changed 333 cells and rerouted 5,434 nets. Its router read 11,408 and 1,142
+markers in its first two iterations (top-eco-13: 17,908 and 1,552), met the
+same pin without access, and had restarted when this record was written.
