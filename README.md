@@ -80,9 +80,10 @@ top-route-11 has routed.
 2cbe1bd (19 min 31 s), 690e87e (14 min 24 s), 478a558 (17 min 20 s, both
 revisions' bench, coverage and mutants), 2943ff8 (16 min 36 s), 45be8cd
 (15 min 32 s), e4c5504 (19 min 31 s, with two layout runs on the machine), 6f41cb1
-(21 min 37 s, with two layout runs on the machine) and 86bac1e (19 min 07 s,
-with the top's fix stage and the final top's routing on the machine); the
-commits after 86bac1e change only documents and records.
+(21 min 37 s, with two layout runs on the machine) 86bac1e (19 min 07 s,
+with the top's fix stage and the final top's routing on the machine) and
+686be22 (23 min 28 s, with a fix-stage trial on the machine); the commits
+after 686be22 change only documents and records.
 
 | target | specification | measured | run |
 |---|---|---|---|
