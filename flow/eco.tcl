@@ -113,10 +113,27 @@ proc legalize_changes {snapshot} {
       lappend locked $inst
     }
   }
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set blockages {}
+  foreach box $::eco_keepout {
+    lassign $box x0 y0 x1 y1
+    lappend blockages [odb::dbBlockage_create $block [expr {round($x0 * $units)}] [expr {round($y0 * $units)}] \
+      [expr {round($x1 * $units)}] [expr {round($y1 * $units)}]]
+  }
   detailed_placement
+  foreach blockage $blockages {
+    odb::dbBlockage_destroy $blockage
+  }
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
+}
+
+# Boxes {x0 y0 x1 y1} in um where the fix stage's new and resized cells may not be legalized; a
+# level lists the parts of its floorplan where the router cannot take more pins.
+if {![info exists eco_keepout]} {
+  set eco_keepout {}
 }
 
 # Nets of the cells beside a changed cell. A new buffer among the registers left a neighbour's pin
@@ -424,11 +441,18 @@ if {[llength [info procs level_clock_fixes_measured]] && !$eco_clock_fixes_with_
 # a net once its driver is at its largest, since the routed wire's resistance sets the slew there:
 # on the final revision's slice, a BUFx12f drove three lane registers up to 93 um away, which read
 # 0.47 ns at every corner against the limit of 0.32 ns.
+# A level may set its own slew threshold and a largest load count: a split reroutes every load of
+# its net.
 set slow_net_reach 30.0
-set slow_net_slew 300.0
+if {![info exists slow_net_slew]} {
+  set slow_net_slew 300.0
+}
+if {![info exists slow_net_loads]} {
+  set slow_net_loads 1000000
+}
 set slow_net_buffer BUFx6f_ASAP7_75t_R
 proc split_slow_nets {} {
-  global slow_net_reach slow_net_slew slow_net_buffer
+  global slow_net_reach slow_net_slew slow_net_buffer slow_net_loads
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
   set found {}
@@ -457,7 +481,7 @@ proc split_slow_nets {} {
       set reach [expr {max($reach, $d)}]
       lappend placed [list $load $x $y $d]
     }
-    if {$reach < $slow_net_reach * $units} {
+    if {$reach < $slow_net_reach * $units || [llength $loads] > $slow_net_loads} {
       continue
     }
     set worst 0.0

@@ -13,8 +13,24 @@ set eco_full_reroute_rounds {}
 # them on one 51-load net that its reroute gave 167 um of wire and 198 vias in a 34 um channel, and
 # single-load nets that it detoured up to 3.4 times their span on M7. Slew is repaired to 20% below
 # the limit, and a third round repairs slew and capacitance alone on the second one's extraction.
-set eco_slew_margin 20
+#
+# The margin then moved the merge's select nets (84 to 109 loads) too: on top-eco-13 the slew repair
+# rebuffered them between 256 and 320 ps, inside the limit, every such net was rerouted whole, and
+# the routing stuck at 915 markers along the channel that they run in. A round now repairs to the
+# limit itself, splits only nets over it, and leaves nets of more than 32 loads to repair_design:
+# a trial first round on top-route-11 so set left 3 slew pins after the splits and changed 333
+# cells where top-eco-13 changed 411, and its router read 1,142 markers after two iterations
+# (top-eco-13: 1,552). The third round still repairs slew alone on the second one's extraction.
+set eco_slew_margin 0
+set slow_net_slew 320.0
+set slow_net_loads 32
 set eco_design_rounds {2}
+# The channel between the slices' north edges (y 187.9 um) and the tile buffer's macros (y 198.7 um)
+# holds the merge and the slice output buffers. Every fix stage on top-route-11 that placed cells
+# there (top-eco-11 to top-eco-13) left 915 to 1,174 router markers in it, most on M2 at x 240 to
+# 320 um, where the routing before the fix stage had none; new and resized cells are legalized
+# outside it.
+set eco_keepout {{244.0 187.9 362.0 198.7}}
 # Rerouting the changed cells' neighbours as well took the reroute of top-eco-4 from 27,107 nets
 # to 34,515, and its detailed routing fell only slowly; their nets are rerouted only after a pin
 # without access (DRT-1231).
@@ -24,7 +40,10 @@ set eco_reroute_neighbours 0
 # the 15 ps that covers a slice's gap to sign-off. On top-route-11's routed extraction 259 register
 # inputs and clock pins stood under 10 ps and 3,053 under 15 ps, and the 15 ps round took 1,928
 # hold cells, over the 1,500 cells that an incremental round should change.
-set eco_hold_margin 10
+#
+# The 10 ps round took 243 hold cells on top-route-11 (top-eco-13), where the top's flow and sign-off
+# differ by 0.1 ps; the margin is 5 ps, which leaves room for the reroute of the round's own nets.
+set eco_hold_margin 5
 
 # Late port registers move to a buffer of their own on an earlier tap of their own gate's tree. On
 # top-route-4's extraction the port registers' mean was 825.1 ps at SS, with column 0's skid
