@@ -57,6 +57,14 @@ proc changed_cells {snapshot} {
   return $changed
 }
 
+# A cell that stays where it is, as the same master, and only changes a connection touches only
+# the nets of that pin, where a level asks for it; otherwise every net of a changed cell is
+# rerouted. A hold cell at a register's scan input, or a register moved to another clock leaf,
+# otherwise reroutes the register's scan-enable and clock nets too.
+if {![info exists eco_touch_changed_pins_only]} {
+  set eco_touch_changed_pins_only 0
+}
+
 # nets whose pins were added, removed or moved since the snapshot
 proc touched_nets {snapshot} {
   set block [ord::get_db_block]
@@ -72,8 +80,26 @@ proc touched_nets {snapshot} {
     }
     if {[dict exists $snapshot $name]} {
       lassign [dict get $snapshot $name] master location before
-      if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation] && $before eq $now} {
-        continue
+      if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} {
+        if {$before eq $now} {
+          continue
+        }
+        if {$::eco_touch_changed_pins_only} {
+          set old [dict create {*}$before]
+          set new [dict create {*}$now]
+          foreach term [lsort -unique [concat [dict keys $old] [dict keys $new]]] {
+            set was [expr {[dict exists $old $term] ? [dict get $old $term] : ""}]
+            set is [expr {[dict exists $new $term] ? [dict get $new $term] : ""}]
+            if {$was ne $is} {
+              foreach net [list $was $is] {
+                if {$net ne ""} {
+                  dict set names $net 1
+                }
+              }
+            }
+          }
+          continue
+        }
       }
       foreach {term net} $before {
         dict set names $net 1

@@ -31,6 +31,11 @@ set eco_design_rounds {2}
 # 320 um, where the routing before the fix stage had none; new and resized cells are legalized
 # outside it.
 set eco_keepout {{244.0 187.9 362.0 198.7}}
+# A cell that only changes a connection reroutes only that pin's nets. Before, a hold cell at one
+# register's input also rerouted that register's clock leaf and its scan-enable net (61 loads at
+# u_output_queue.slot_following[7], whose scan-enable pin was the pin without access in top-eco-13
+# and in the trial above): the first round of top-eco-14 changed 96 cells and rerouted 4,568 nets.
+set eco_touch_changed_pins_only 1
 # Rerouting the changed cells' neighbours as well took the reroute of top-eco-4 from 27,107 nets
 # to 34,515, and its detailed routing fell only slowly; their nets are rerouted only after a pin
 # without access (DRT-1231).
