@@ -210,13 +210,14 @@ proc neighbour_nets {cells reach} {
 set eco_round 0
 set router_violations 0
 
-# A pin without access (DRT-1231) stops the detailed router on a net that the round did not touch:
-# a new cell beside it took its access points. The named pin's net and the nets of the cells within
-# 1 um of its cell lose their wires, and the router runs again, up to eco_access_retries times.
-# top-eco-11 rerouted the 29,599 nets within 3 um of every changed cell after one such pin
-# (u_output_queue.skid_data[448]/SI) and ended with 1,170 violations after 64 iterations, where
-# its first attempt had fallen to 1,170 by the second iteration.
-set eco_access_retries 4
+# A pin without access (DRT-1231) stops the detailed router on a net that the round did not touch.
+# The router keeps its own copy of the design from one call to the next, with whatever the stopped
+# call had ripped up, so a second call in the same session starts from that wreck: on top-route-11
+# the second call of top-eco-13 began its first iteration at 15,818 markers and stuck at 915, and
+# final-eco-1's at 14,706 for 365 nets. The stage therefore ends here, after listing the named
+# pin's net and the nets of the cells within 1 um of its cell for this round in
+# 5_3_eco_access_nets.txt, and flow/eco_attempts.sh starts it again from the routed database: the
+# repairs come out the same, and the listed nets lose their wires with the round's own.
 proc access_retry_nets {message} {
   set block [ord::get_db_block]
   set nets {}
@@ -238,33 +239,52 @@ proc access_retry_nets {message} {
   return [lsort -unique $nets]
 }
 
-proc route_with_access_retries {} {
-  global build eco_round eco_access_retries
-  for {set attempt 0} {1} {incr attempt} {
-    # the router's message names only its code: the pin is read from the attempt's own log
-    set log $build/5_3_eco_route_${eco_round}_$attempt.log
-    file delete -force $log
-    set command [list detailed_route -output_drc $build/5_3_eco_drc_$eco_round.rpt -droute_end_iter 64 -verbose 1]
-    if {![catch {tee -file $log $command} message]} {
-      return
-    }
-    if {![string match *DRT-1231* $message] || $attempt >= $eco_access_retries} {
-      error $message
-    }
-    set file [open $log]
-    set text [read $file]
-    close $file
-    set nets [access_retry_nets $text]
-    puts "eco round $eco_round: $message, rerouting the [llength $nets] nets at that pin's cell and within 1 um of it"
-    global_route -start_incremental
-    foreach net $nets {
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
-    }
-    global_route -end_incremental
+# nets that an earlier attempt listed for this round
+proc access_nets {} {
+  global build eco_round
+  set nets {}
+  set listing $build/5_3_eco_access_nets.txt
+  if {![file exists $listing]} {
+    return $nets
   }
+  set file [open $listing]
+  foreach line [split [read $file] \n] {
+    if {[llength $line] == 2 && [lindex $line 0] == $eco_round} {
+      set net [[ord::get_db_block] findNet [lindex $line 1]]
+      if {$net eq "NULL"} {
+        error "5_3_eco_access_nets.txt names [lindex $line 1], which round $eco_round does not have"
+      }
+      lappend nets $net
+    }
+  }
+  close $file
+  return $nets
+}
+
+proc route_with_access_retries {} {
+  global build eco_round
+  # the router's message names only its code: the pin is read from the round's own log
+  set log $build/5_3_eco_route_$eco_round.log
+  file delete -force $log
+  set command [list detailed_route -output_drc $build/5_3_eco_drc_$eco_round.rpt -droute_end_iter 64 -verbose 1]
+  if {![catch {tee -file $log $command} message]} {
+    return
+  }
+  if {![string match *DRT-1231* $message]} {
+    error $message
+  }
+  set file [open $log]
+  set text [read $file]
+  close $file
+  set nets [access_retry_nets $text]
+  set listing [open $build/5_3_eco_access_nets.txt a]
+  foreach net $nets {
+    puts $listing [list $eco_round [$net getName]]
+  }
+  close $listing
+  close [open $build/5_3_eco_access_retry w]
+  puts "eco round $eco_round: $message; [llength $nets] nets at that pin's cell and within 1 um of it are listed for the next attempt"
+  error "pin without access in round $eco_round"
 }
 
 # Reroute what a round touched and read fresh parasitics. Touched nets lose their detailed wires,
@@ -281,6 +301,11 @@ proc route_changes {snapshot} {
   if {$::eco_reroute_neighbours && [llength $nets]} {
     set nets [lsort -unique [concat $nets [neighbour_nets [changed_cells $snapshot] 0.5]]]
     puts "eco round $eco_round: [llength $nets] nets to reroute with the changed cells' neighbours"
+  }
+  set listed [access_nets]
+  if {[llength $listed]} {
+    set nets [lsort -unique [concat $nets $listed]]
+    puts "eco round $eco_round: [llength $nets] nets to reroute with the [llength $listed] that an earlier attempt listed"
   }
   foreach net $nets {
     set wire [$net getWire]
@@ -430,6 +455,11 @@ proc reroute_detoured_clock_nets {} {
       }
     }
     odb::dbWire_destroy [$net getWire]
+  }
+  foreach net [access_nets] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
   }
   global_route -end_incremental -congestion_report_file $build/5_3_eco_congestion_$eco_round.rpt
   route_with_access_retries

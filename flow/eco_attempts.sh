@@ -1,0 +1,21 @@
+#!/bin/bash
+# eco_attempts.sh BUILD COMMAND...: the routed database's fix stage, started again from the routed
+# database when its detailed router stops on a pin without access (DRT-1231). flow/eco.tcl then
+# lists the nets to reroute with that round's own in BUILD/5_3_eco_access_nets.txt and leaves
+# BUILD/5_3_eco_access_retry; any other failure ends the stage.
+build=$1
+shift
+attempts=5
+rm -f "$build/5_3_eco_access_nets.txt"
+for attempt in $(seq 1 $attempts); do
+  rm -f "$build/5_3_eco_access_retry"
+  if "$@"; then
+    exit 0
+  fi
+  if [ ! -f "$build/5_3_eco_access_retry" ]; then
+    exit 1
+  fi
+  echo "fix stage: attempt $attempt stopped on a pin without access; starting again with the nets listed so far"
+done
+echo "fix stage: $attempts attempts stopped on pins without access"
+exit 1
