@@ -1,6 +1,20 @@
 source flow/open.tcl
 source flow/routing.tcl
-open_corners 5_2_route $build/5_2_route.spef
+
+# An attempt that flow/eco_attempts.sh starts again after a pin without access resumes after the
+# last repair round that an earlier attempt finished, from the database and extraction that it
+# saved (5_3_eco_resume.odb and 5_3_eco_resume.txt), so that only the stopped round is repeated.
+set eco_resume_round -1
+set eco_resume_eco_round 0
+if {[file exists $build/5_3_eco_resume.txt]} {
+  set file [open $build/5_3_eco_resume.txt]
+  lassign [read $file] eco_resume_round eco_resume_eco_round eco_resume_spef
+  close $file
+  puts "eco: resuming after repair round $eco_resume_round (routed rounds $eco_resume_eco_round), parasitics $eco_resume_spef"
+  open_corners 5_3_eco_resume $eco_resume_spef
+} else {
+  open_corners 5_2_route $build/5_2_route.spef
+}
 set_dont_use $dont_use
 set block [ord::get_db_block]
 
@@ -207,8 +221,18 @@ proc neighbour_nets {cells reach} {
   return [dict values $nets]
 }
 
-set eco_round 0
+set eco_round $eco_resume_eco_round
 set router_violations 0
+
+# the state after a finished repair round, for an attempt that resumes
+proc save_resume {round} {
+  global build eco_round
+  set spef [expr {$eco_round > 0 ? "$build/5_3_eco.spef" : "$build/5_2_route.spef"}]
+  write_db $build/5_3_eco_resume.odb
+  set file [open $build/5_3_eco_resume.txt w]
+  puts $file [list $round $eco_round $spef]
+  close $file
+}
 
 # A pin without access (DRT-1231) stops the detailed router on a net that the round did not touch.
 # The router keeps its own copy of the design from one call to the next, with whatever the stopped
@@ -471,7 +495,7 @@ proc reroute_detoured_clock_nets {} {
 if {![info exists eco_clock_fixes_with_repair]} {
   set eco_clock_fixes_with_repair 0
 }
-if {[llength [info procs level_clock_fixes]] && !$eco_clock_fixes_with_repair} {
+if {[llength [info procs level_clock_fixes]] && !$eco_clock_fixes_with_repair && $eco_resume_round < 0} {
   set snapshot [placement_snapshot]
   start_round
   level_clock_fixes
@@ -480,7 +504,7 @@ if {[llength [info procs level_clock_fixes]] && !$eco_clock_fixes_with_repair} {
 }
 
 # a second clock round on the first one's extraction, where the level has one
-if {[llength [info procs level_clock_fixes_measured]] && !$eco_clock_fixes_with_repair} {
+if {[llength [info procs level_clock_fixes_measured]] && !$eco_clock_fixes_with_repair && $eco_resume_round < 0} {
   set snapshot [placement_snapshot]
   start_round
   level_clock_fixes_measured
@@ -590,6 +614,9 @@ if {![info exists eco_design_rounds]} {
   set eco_design_rounds {}
 }
 for {set round 0} {$round < $eco_repair_rounds} {incr round} {
+  if {$round <= $eco_resume_round} {
+    continue
+  }
   set snapshot [placement_snapshot]
   start_round
   if {$round == 0 && $eco_clock_fixes_with_repair} {
@@ -612,6 +639,7 @@ for {set round 0} {$round < $eco_repair_rounds} {incr round} {
   if {$whole_level} {
     reroute_detoured_clock_nets
   }
+  save_resume $round
 }
 
 # A closing round runs when the last round's extraction still misses setup at SS or hold at FF:

@@ -2,14 +2,16 @@
 # eco_attempts.sh BUILD COMMAND...: the routed database's fix stage, started again from the routed
 # database when its detailed router stops on a pin without access (DRT-1231). flow/eco.tcl then
 # lists the nets to reroute with that round's own in BUILD/5_3_eco_access_nets.txt and leaves
-# BUILD/5_3_eco_access_retry; any other failure ends the stage.
+# BUILD/5_3_eco_access_retry; any other failure ends the stage. Each attempt resumes after the last
+# repair round that an earlier one finished.
 build=$1
 shift
 attempts=5
-rm -f "$build/5_3_eco_access_nets.txt"
+rm -f "$build/5_3_eco_access_nets.txt" "$build/5_3_eco_resume.txt" "$build/5_3_eco_resume.odb"
 for attempt in $(seq 1 $attempts); do
   rm -f "$build/5_3_eco_access_retry"
   if "$@"; then
+    rm -f "$build/5_3_eco_resume.txt" "$build/5_3_eco_resume.odb"
     exit 0
   fi
   if [ ! -f "$build/5_3_eco_access_retry" ]; then
