@@ -839,6 +839,16 @@ Hold is at the same corner. A dash is a figure that the stage does not give.
      - 915
      - -
      - top_route_10.rst
+   * - top-eco-16
+     - ``wacc``
+     - fix stage of commit 6437060 on top-route-11, 7 threads: rounds of 96 and 74 cells (84 hold cells, 54 splits), 284 and 148 nets rerouted, one restart after a pin without access; then finish, GDS and top-signoff-16 (SIGNOFF FAIL, 26 passed: clock slew 167 ps at TT on 12 pins; setup, hold and signal slew pass)
+     - +17.7 (sign-off)
+     - 0
+     - +1.4
+     - 0
+     - 0
+     - 69.8%
+     - top_route_10.rst
 
 The layout pictures are ``wacc_place.png`` (the block after detailed
 placement, slices as their abstracts), ``wacc_slice_cts.png`` (the slice

@@ -195,4 +195,95 @@ on top-route-11 with that margin at 0 and no split of a net of more than 32
 loads (settings not committed) found 3 slew pins left after the splits,
 changed 333 cells and rerouted 5,434 nets. Its router read 11,408 and 1,142
 markers in its first two iterations (top-eco-13: 17,908 and 1,552), met the
-same pin without access, and had restarted when this record was written.
+same pin without access, and had restarted when this record was written. That
+second call read 15,009 markers in its second iteration and was stopped at
+5,923 when the session ended.
+
+top-eco-14 and top-eco-15
+-------------------------
+
+The fix stage of commit d19217a on top-route-11, 7 threads: slew repaired to
+the limit itself, splits only of nets over the limit (320 ps) with at most 32
+loads, hold to 5 ps, and new and resized cells legalized outside the channel
+between the slices and the tile buffer (x 244 to 362 um, y 187.9 to
+198.7 um). Its first round split 45 nets (the trial: 59), repaired 3 slew pins
+with 3 buffers, setup from -7.6 to +25.1 ps by 18 threshold swaps, and hold
+with 20 hold cells to +5.1 ps on its estimates: 96 cells changed, but 4,568
+nets to reroute. A cell that changed one connection had every one of its nets
+rerouted: a hold cell at a register's input rerouted that register's clock
+leaf and its scan-enable net too. It was stopped in its router's first
+iteration.
+
+top-eco-15 is the same stage with commit 12b3c2b, under which a cell that only
+changes a connection reroutes only that pin's nets. The same first round
+rerouted 208 nets, and the router read::
+
+   iteration   0      1    2    3
+   markers     3,091  225  117  9
+
+It then stopped at the start of its fifth iteration on the pin without access
+that top-eco-13 and the trial had met
+(``u_output_queue.slot_following[7]/SE``), although that pin's net was not
+among the 208. The stage's second call of the router, in the same session,
+began from what the stopped call had ripped up: the router keeps its own copy
+of the design between calls. It was stopped there. Since commit 6437060 the
+stage lists the pin's nets for the round and ends, and flow/eco_attempts.sh
+starts it again from the routed database, so that the repeated repairs (the
+same 96 cells) are routed with those nets from a fresh router.
+
+
+top-eco-16
+----------
+
+The fix stage of commit 6437060 on top-route-11 (7 threads, beside the final
+revision's fix stage). The first attempt repeated top-eco-15's first round (96 cells, 208 nets, the same
+router counts) and stopped on ``u_output_queue.slot_following[7]/SE`` at the
+start of the fifth iteration; it listed the 76 nets at that cell. The second
+attempt made the same 96 changes and rerouted 284 nets::
+
+   round   changes                                    nets  router markers by iteration
+   0       45 splits, 3 slew buffers, 18 threshold    284   3,445 ... 127, 8, 1, 1, 0
+           swaps, 20 hold cells, clock fixes
+   1       9 splits, 1 slew buffer, 64 hold cells     148   1,062, 80, 35, 16, 16, 0
+           (74 cells; round 0's extraction read
+           setup met and hold -1.9 ps at FF)
+   2       slew and capacitance alone: nothing to       0   -
+           reroute
+
+Round 1's detailed routing took 42 min 4 s beside the other fix stage. The
+stage ended at 09:55 after 2 h 11 min, both attempts included. The flow's
+report on its last extraction reads setup +20.3 ps at SS, hold +1.4 ps at FF,
+no signal pin over the slew limit, 0 router violations, and 69.8% of the
+core; no closing round was needed. 84 hold cells and 54 split buffers were
+added over the two rounds (the first round's clock fixes are counted in its 96
+cells).
+
+The stage's own log was lost: the finishing make that followed found
+eco.tcl's content changed since the stage had started (commit 3ab743c,
+which adds the saving of finished rounds, was checked out in the run's folder
+while the stage's second attempt ran) and started the stage again; it was stopped within its first
+round, and the figures above come from the round logs, the stage report and
+the progress read during the run. The finished database was left as the stage
+wrote it.
+
+top-signoff-16
+--------------
+
+``signoff run signoff/wacc.toml`` on top-eco-16 after its finishing stage and
+GDS (6 threads), with slice-signoff-8 in the same folder: SIGNOFF FAIL with 26
+checks passed. Setup (+17.7 ps at SS, the flow read +20.3 ps), hold (+1.4 ps),
+signal slew, DRC, LVS, IR, equivalence, gate-level runs, levels and goals
+pass. It failed on:
+
+- clocks: clock slew 167 ps at TT against 60 ps at
+  ``u_output_queue.skid_data[205]/CLK``, 12 of 5,443 clock pins over (not yet
+  traced);
+- slack and electrical: the pending rows for setup and signal slew had
+  nothing left to cover, and were removed;
+- record: the run's figures differ from the recorded ones (setup, cell area);
+  not re-recorded.
+
+The project's own checks beside it: floorplan PASS (69.8% before fill), SLVT
+4.2%, idle ratio 6.1% (6.48 of 107 mW), scan shift PASS, cells 39,101 placed
+(logic 16,024, clock 622, hold 3,732, repair 6,933, taps 11,790); flat timing
+FAIL: hold -8.4 ps at SS func and -7.6 ps at FF func, setup met.

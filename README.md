@@ -72,8 +72,18 @@ to its far loads: 411 cells changed in its first round instead of 2,102, but
 its routing still ended at 915 violations in the channel above slice 1, on
 the merge's select nets of 84 to 109 loads, which each hold cell or split on
 one of their loads reroutes whole (top-eco-13, *Top hold repair off the
-select tree, and the configuration registers moved*). No fix stage on
-top-route-11 has routed.
+select tree, and the configuration registers moved*). Since commits d19217a to 3ab743c the fix stage repairs
+slew to the limit, reroutes only the nets of pins that changed, keeps new
+cells out of that channel and starts again from the routed database after a
+pin without access. On top-route-11 it routed (top-eco-16: 170 cells changed
+in two rounds, 0 router violations), and its sign-off run top-signoff-16
+ended SIGNOFF FAIL with 26 checks passed: setup +17.7 ps at SS, hold +1.4 ps
+and signal slew pass, but clock slew is 167 ps at TT on 12 clock pins (limit
+60 ps), flat timing misses hold by 8.4 ps at SS and 7.6 ps at FF, and the
+record was not written (*Top hold repair off the select tree, and the
+configuration registers moved*, top-eco-16 and top-signoff-16). The README's
+table below still gives top-signoff-8's figures. The final revision's fix
+stage on final-top-3 was still running when this was written.
 
 `make signoff` last ran from a clean checkout at commit 94d5e8c
 (make-signoff-3); it has not run on the current scripts. CI passed at commits
