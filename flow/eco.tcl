@@ -613,6 +613,11 @@ if {![info exists eco_slew_margin]} {
 if {![info exists eco_design_rounds]} {
   set eco_design_rounds {}
 }
+# Rounds after the first in which the level's leaf fixes (level_leaf_fixes) run again, on the last
+# round's extraction.
+if {![info exists eco_leaf_rounds]} {
+  set eco_leaf_rounds {}
+}
 for {set round 0} {$round < $eco_repair_rounds} {incr round} {
   if {$round <= $eco_resume_round} {
     continue
@@ -621,6 +626,8 @@ for {set round 0} {$round < $eco_repair_rounds} {incr round} {
   start_round
   if {$round == 0 && $eco_clock_fixes_with_repair} {
     level_clock_fixes
+  } elseif {$round in $eco_leaf_rounds && [llength [info procs level_leaf_fixes]]} {
+    level_leaf_fixes
   }
   split_slow_nets
   repair_design -slew_margin $eco_slew_margin

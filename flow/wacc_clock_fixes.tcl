@@ -258,72 +258,86 @@ proc pad_leaf {leaf delay} {
   puts [format "%s gets %d delay stages for %.1f ps" [$leaf getName] $count $delay]
 }
 
-# the register sinks of a leaf buffer's net, or nothing where it drives anything else
+# the register clock pins that a clock buffer's net drives; its other loads (clock buffers that an
+# earlier fix hung there) are left out
 proc leaf_sinks {net} {
   set sinks {}
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} {
       continue
     }
-    if {![[[$iterm getInst] getMaster] isSequential] || [[$iterm getMTerm] getName] ne "CLK"} {
-      return {}
+    if {[[[$iterm getInst] getMaster] isSequential] && [[$iterm getMTerm] getName] eq "CLK"} {
+      lappend sinks $iterm
     }
-    lappend sinks $iterm
   }
   return $sinks
 }
 
-# A leaf with a slow sink is cut at the widest gap between its sinks, along x or y. The part away
-# from the buffer gets a copy of the buffer at its centroid, on the same input net.
+# A clock buffer with a slow register sink gives its slow sinks a copy of itself at their centroid,
+# on its own input net, so that they keep their stage count. The slow sinks are those nearer the
+# worst slew than the best; where every sink is slow, the copy takes them all and the buffer goes.
+#
+# The leaves were cut at the widest gap between their sinks before. On top-eco-16 that cut took
+# one sink at x 315 um off clkbuf_leaf_84_clock_head_merge_net13090 (gap 13.2 um), while the five
+# slow sinks (u_output_queue.skid_data[205] and four more, 165 to 167 ps at TT in top-signoff-16)
+# sat west of the buffer, in the slot between the tile buffer's macros 2 and 3, whose M2 and M3
+# route ran 37 um north round macro 3. Leaves of one spot (u_issue.issued[4] and three more behind
+# wire15085, 144 ps; issued[3] and [6] behind wire15088, 104 ps) had no gap and were left as they
+# were, and skid_data[177] (77 ps), in the same slot, had a gap too small to cut its leaf there.
 proc split_slow_leaves {} {
   global leaf_slew_allowed
   set block [ord::get_db_block]
   set leaves {}
   foreach inst [$block getInsts] {
     set output [$inst findITerm Y]
-    if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} {
+    set input [$inst findITerm A]
+    if {$output eq "NULL" || $input eq "NULL" || [$output getNet] eq "NULL" || [$input getNet] eq "NULL"
+        || [[$output getNet] getSigType] ne "CLOCK" || [llength [$inst getITerms]] > 4} {
       continue
     }
     set sinks [leaf_sinks [$output getNet]]
-    if {[llength $sinks] < 2} {
+    if {![llength $sinks]} {
       continue
     }
-    set worst 0.0
+    set slews {}
     foreach iterm $sinks {
-      set worst [expr {max($worst, [get_property [get_pins [iterm_pin $iterm]] slew_max_rise])}]
+      lappend slews [get_property [get_pins [iterm_pin $iterm]] slew_max_rise]
     }
+    set worst [tcl::mathfunc::max {*}$slews]
     if {$worst > $leaf_slew_allowed} {
-      lappend leaves [list $inst $sinks $worst]
+      lappend leaves [list $inst $sinks $slews $worst [tcl::mathfunc::min {*}$slews]]
     }
   }
 
   foreach leaf $leaves {
-    lassign $leaf inst sinks worst
-    set best_gap 0.0
-    foreach axis {0 1} {
-      set ordered [lsort -real -index $axis [lmap iterm $sinks { concat [iterm_location $iterm] $iterm }]]
-      for {set k 1} {$k < [llength $ordered]} {incr k} {
-        set gap [expr {[lindex $ordered $k $axis] - [lindex $ordered [expr {$k - 1}] $axis]}]
-        if {$gap > $best_gap} {
-          set best_gap $gap
-          set low [lmap entry [lrange $ordered 0 [expr {$k - 1}]] { lindex $entry 2 }]
-          set high [lmap entry [lrange $ordered $k end] { lindex $entry 2 }]
-        }
+    lassign $leaf inst sinks slews worst best
+    set output [$inst findITerm Y]
+    # sinks within a quarter of the limit of each other are alike, and all of them move
+    if {$worst - $best < $leaf_slew_allowed / 4.0} {
+      set threshold $leaf_slew_allowed
+    } else {
+      set threshold [expr {max($leaf_slew_allowed, ($worst + $best) / 2.0)}]
+    }
+    set slow {}
+    foreach iterm $sinks slew $slews {
+      if {$slew > $threshold} {
+        lappend slow $iterm
       }
     }
-    if {$best_gap < 2.0} {
-      puts [format "%s: sink slew %.1f ps, with no gap between its sinks" [$inst getName] $worst]
-      continue
-    }
-    set driver [iterm_location [$inst findITerm Y]]
-    if {[distance [centroid $low] $driver] > [distance [centroid $high] $driver]} {
-      set far $low
-    } else {
-      set far $high
-    }
+    set loads [expr {[llength [[$output getNet] getITerms]] - 1 + [llength [[$output getNet] getBTerms]]}]
     set source [[$inst findITerm A] getNet]
-    set buffer [add_tap_buffer [[$inst getMaster] getName] $source $far [centroid $far]]
-    puts [format "%s: sink slew %.1f ps, %d of its %d sinks past a gap of %.1f um move to %s" \
-      [$inst getName] $worst [llength $far] [llength $sinks] $best_gap [$buffer getName]]
+    set buffer [add_tap_buffer [[$inst getMaster] getName] $source $slow [centroid $slow]]
+    # insert_buffer puts a buffer for a single load on that load's own net, behind the slow wire:
+    # the copy is moved to the source net
+    set copy_input [$buffer findITerm A]
+    if {[$copy_input getNet] ne $source} {
+      $copy_input disconnect
+      $copy_input connect $source
+    }
+    puts [format "%s: sink slew %.1f ps (best %.1f ps), %d of its %d loads move to %s" \
+      [$inst getName] $worst $best [llength $slow] $loads [$buffer getName]]
+    if {[llength $slow] == $loads} {
+      remove_unloaded_buffers [$output getNet]
+    }
   }
 }

@@ -5,7 +5,6 @@ source flow/wacc_clock_fixes.tcl
 # the trunk ahead of the merge head from 49.7 to 17.2 ps and left the merge tree 46.6 ps early on
 # top-eco-7. The first round pads the gate trees again on the routed extraction, with the other
 # clock fixes.
-set eco_repair_rounds 3
 set eco_setup_repair 1
 set eco_clock_fixes_with_repair 1
 set eco_full_reroute_rounds {}
@@ -24,7 +23,13 @@ set eco_full_reroute_rounds {}
 set eco_slew_margin 0
 set slow_net_slew 320.0
 set slow_net_loads 32
-set eco_design_rounds {2}
+set eco_design_rounds {2 3}
+# A fourth round splits slow clock leaves again, on the third one's extraction, with slew and
+# capacitance alone: the reroute of a leaf in the first rounds can detour it round a macro. On
+# top-eco-16 the leaf of u_output_queue.skid_data[205] read 125 ps at SS before the fix stage and
+# 167 ps at TT after it, in top-signoff-16 (see split_slow_leaves in flow/wacc_clock_fixes.tcl).
+set eco_repair_rounds 4
+set eco_leaf_rounds {3}
 # The channel between the slices' north edges (y 187.9 um) and the tile buffer's macros (y 198.7 um)
 # holds the merge and the slice output buffers. Every fix stage on top-route-11 that placed cells
 # there (top-eco-11 to top-eco-13) left 915 to 1,174 router markers in it, most on M2 at x 240 to
@@ -295,6 +300,11 @@ proc delay_hold_side_inputs {margin} {
       $endpoint $slack $endpoint_setup $stages $input $input_setup]
   }
   puts "[dict size $delayed] short-path inputs delayed"
+}
+
+proc level_leaf_fixes {} {
+  split_slow_leaves
+  remove_unloaded_buffers_everywhere
 }
 
 proc level_hold_fixes {} {
