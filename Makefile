@@ -150,7 +150,10 @@ FINISH_SCRIPTS_wacc := flow/finish.tcl flow/wacc_finish.tcl
 
 # scripts of the routed database's fix stage of each level, the last one run
 ECO_SCRIPTS_wacc_slice := flow/eco_attempts.sh flow/eco.tcl flow/extract.tcl flow/clock_eco.tcl flow/wacc_slice_eco.tcl
-ECO_SCRIPTS_wacc := flow/eco_attempts.sh flow/eco.tcl flow/extract.tcl flow/clock_eco.tcl flow/wacc_clock_fixes.tcl flow/wacc_eco.tcl
+ECO_SCRIPTS_wacc := flow/eco_attempts.sh flow/eco.tcl flow/extract.tcl flow/clock_eco.tcl flow/wacc_clock_fixes.tcl \
+  flow/flat_port_hold.tcl flow/wacc_eco.tcl
+# The top's fix stage times its port paths flat, with the finished slice's netlist and extraction.
+ECO_INPUTS_wacc := $(BUILD_ROOT)/wacc_slice/final.v $(BUILD_ROOT)/wacc_slice/final.spef
 # route_level(level, extra inputs, extra GDS)
 define route_level
 $(eval $(call stage,$(1),5_1_grt,5_1_grt.odb,$(BUILD_ROOT)/$(1)/4_cts.odb $(GRT_SCRIPTS_$(1)) flow/routing.tcl flow/report.tcl $(COMMON_$(1)) $(2),\
@@ -158,7 +161,7 @@ $(eval $(call stage,$(1),5_1_grt,5_1_grt.odb,$(BUILD_ROOT)/$(1)/4_cts.odb $(GRT_
 $(eval $(call stage,$(1),5_2_route,5_2_route.odb,$(BUILD_ROOT)/$(1)/5_1_grt.odb flow/detail_route.tcl flow/routing.tcl flow/report.tcl flow/report_extracted.tcl flow/picture.py $(COMMON_$(1)) $(2),\
   $(ROUTE_OPENROAD) flow/detail_route.tcl && $(PYTHON_EXE) flow/picture.py $(BUILD_ROOT)/$(1)/5_2_route_boxes.txt $(BUILD_ROOT)/$(1)/5_2_route.png))
 $(BUILD_ROOT)/$(1)/5_2_route.spef: $(BUILD_ROOT)/$(1)/5_2_route.odb ;
-$(eval $(call stage,$(1),5_3_eco,5_3_eco.odb,$(BUILD_ROOT)/$(1)/5_2_route.odb $(BUILD_ROOT)/$(1)/5_2_route.spef $(ECO_SCRIPTS_$(1)) flow/routing.tcl flow/report.tcl flow/report_extracted.tcl $(COMMON_$(1)) $(2),\
+$(eval $(call stage,$(1),5_3_eco,5_3_eco.odb,$(BUILD_ROOT)/$(1)/5_2_route.odb $(BUILD_ROOT)/$(1)/5_2_route.spef $(ECO_SCRIPTS_$(1)) $(ECO_INPUTS_$(1)) flow/routing.tcl flow/report.tcl flow/report_extracted.tcl $(COMMON_$(1)) $(2),\
   flow/eco_attempts.sh $(BUILD_ROOT)/$(1) env $(ROUTE_OPENROAD) $(lastword $(ECO_SCRIPTS_$(1)))))
 $(eval $(call stage,$(1),6_final,final.odb,$(BUILD_ROOT)/$(1)/5_3_eco.odb $(FINISH_SCRIPTS_$(1)) flow/routing.tcl flow/report.tcl flow/report_extracted.tcl $(COMMON_$(1)) $(2),\
   $(ROUTE_OPENROAD) $(lastword $(FINISH_SCRIPTS_$(1)))))

@@ -24,10 +24,11 @@ set eco_slew_margin 0
 set slow_net_slew 320.0
 set slow_net_loads 32
 set eco_design_rounds {2 3}
-# A fourth round splits slow clock leaves again, on the third one's extraction, with slew and
-# capacitance alone: the reroute of a leaf in the first rounds can detour it round a macro. On
-# top-eco-16 the leaf of u_output_queue.skid_data[205] read 125 ps at SS before the fix stage and
-# 167 ps at TT after it, in top-signoff-16 (see split_slow_leaves in flow/wacc_clock_fixes.tcl).
+# A fourth round splits slow clock leaves again, on the third one's extraction, and delays the
+# port paths that miss hold flat (delay_port_hold_paths below), with slew and capacitance repair
+# alone: the reroute of a leaf in the first rounds can detour it round a macro. On top-eco-16 the
+# leaf of u_output_queue.skid_data[205] read 125 ps at SS before the fix stage and 167 ps at TT
+# after it, in top-signoff-16 (see split_slow_leaves in flow/wacc_clock_fixes.tcl).
 set eco_repair_rounds 4
 set eco_leaf_rounds {3}
 # The channel between the slices' north edges (y 187.9 um) and the tile buffer's macros (y 198.7 um)
@@ -302,9 +303,137 @@ proc delay_hold_side_inputs {margin} {
   puts "[dict size $delayed] short-path inputs delayed"
 }
 
+# Port hold against the flat view. The port budgets count from the register nearest the mean clock
+# arrival. Sign-off times the top with the slices as timing views, so that mean is the top's own
+# registers'; the flat check (check-flat-timing) counts the slices' registers too, which arrive
+# earlier, and its reference register shares less of the tree with the port registers. On top-eco-16
+# tile_ready into u_output_queue.read_done held +20.6 ps in top-signoff-16 at SS and -8.4 ps flat,
+# and 670 product inputs into the skid registers missed hold flat at FF by up to 7.6 ps while
+# sign-off read them at +0.5 ps or more. The gap differs from register to register (prod_data[442]:
+# 16.5 ps at FF), so no offset on the top's own timing stands for it: the round times the paths from
+# input ports flat, at SS and FF, on the last extraction (flow/flat_port_hold.tcl), and each register
+# input under the margin gets hold cells there, or else ahead of the last gate's input on the path,
+# where the top's own setup slack takes them. A cell gives at least the least stage delay.
+set port_hold_margin 1.0
+set port_hold_stage_least {SS 70.0 FF 35.0}
+set port_hold_stage_most 100.0
+set port_hold_buffer HB4xp67_ASAP7_75t_R
+set port_hold_threads 4
+
+proc flat_port_hold_paths {} {
+  global build build_root port_hold_margin port_hold_threads eco_round
+  set physical {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {[$master getType] in {CORE_SPACER CORE_WELLTAP}} {
+        lappend physical [$master getName]
+      }
+    }
+  }
+  write_verilog -remove_cells $physical $build/5_3_eco_flat.v
+  set spef [expr {$eco_round > 0 ? "$build/5_3_eco.spef" : "$build/5_2_route.spef"}]
+  set runs {}
+  foreach corner {SS FF} {
+    set out $build/5_3_eco_flat_hold_$corner.txt
+    file delete $out
+    set log $build/5_3_eco_flat_hold_$corner.log
+    lappend runs $corner $out $log [open "| env CORNER=$corner TOP_NETLIST=$build/5_3_eco_flat.v TOP_SPEF=$spef \
+      SLICE_NETLIST=$build_root/wacc_slice/final.v SLICE_SPEF=$build_root/wacc_slice/final.spef OUT=$out \
+      SLACK_MAX=$port_hold_margin sta -no_init -no_splash -exit -threads $port_hold_threads \
+      flow/flat_port_hold.tcl 2>@1" r]
+  }
+  set found [dict create]
+  foreach {corner out log channel} $runs {
+    set text [read $channel]
+    set failed [catch {close $channel}]
+    set file [open $log w]
+    puts -nonewline $file $text
+    close $file
+    if {$failed || ![file exists $out]} {
+      error "flat port hold at $corner failed: see $log"
+    }
+    set file [open $out]
+    foreach line [split [string trim [read $file]] \n] {
+      if {$line ne ""} {
+        lassign $line pin port slack
+        dict set found $pin $corner $slack
+      }
+    }
+    close $file
+    puts "eco round $eco_round: [exec tail -n 1 $log]"
+  }
+  return $found
+}
+
+proc delay_port_hold_paths {} {
+  global port_hold_margin port_hold_stage_least port_hold_stage_most port_hold_buffer
+  set block [ord::get_db_block]
+  set found [flat_port_hold_paths]
+  unset_dont_use [get_lib_cells */$port_hold_buffer]
+  set index 0
+  set delayed 0
+  set skipped {}
+  dict for {endpoint corners} $found {
+    set stages 1
+    dict for {corner slack} $corners {
+      set stages [expr {max($stages, int(ceil(($port_hold_margin - $slack) / [dict get $port_hold_stage_least $corner])))}]
+    }
+    set cost [expr {$stages * $port_hold_stage_most + 10.0}]
+    if {[string match u_slice_* $endpoint]} {
+      lappend skipped $endpoint
+      puts "$endpoint: flat port hold $corners inside a slice, not repaired at the top"
+      continue
+    }
+    set pin [get_pins -quiet $endpoint]
+    if {$pin eq ""} {
+      error "flat port hold names $endpoint, which the top does not have"
+    }
+    set target ""
+    if {[get_property $pin slack_max] > $cost} {
+      set target $pin
+    } else {
+      # the last gate's inputs on the way to the register, where setup allows
+      set iterm [sta::sta_to_db_pin $pin]
+      set driver [net_driver [$iterm getNet]]
+      if {$driver ne "NULL" && ![[[$driver getInst] getMaster] isSequential]} {
+        foreach input [[$driver getInst] getITerms] {
+          if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+            set input_pin [get_pins [iterm_pin $input]]
+            if {[get_property $input_pin slack_max] > $cost && [get_property $input_pin slack_min] < $port_hold_margin + 20.0} {
+              set target $input_pin
+              break
+            }
+          }
+        }
+      }
+    }
+    if {$target eq ""} {
+      lappend skipped $endpoint
+      puts [format "%s: flat port hold %s needs %d stages, and no pin on the path has %.0f ps of setup for them" \
+        $endpoint $corners $stages $cost]
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $target]
+    set location [iterm_location $iterm]
+    for {set k 0} {$k < $stages} {incr k} {
+      while {[$block findInst port_hold_$index] ne "NULL"} {
+        incr index
+      }
+      insert_buffer -buffer_cell $port_hold_buffer -net [[$iterm getNet] getName] \
+        -load_pins [list [get_full_name $target]] -location $location -buffer_name port_hold_$index \
+        -net_name port_hold_${index}_net
+    }
+    incr delayed
+  }
+  set_dont_use [get_lib_cells */$port_hold_buffer]
+  puts "port hold: [dict size $found] register inputs under $port_hold_margin ps flat, $delayed delayed,\
+ [llength $skipped] without setup for it"
+}
+
 proc level_leaf_fixes {} {
   split_slow_leaves
   remove_unloaded_buffers_everywhere
+  delay_port_hold_paths
 }
 
 proc level_hold_fixes {} {
