@@ -430,13 +430,16 @@ proc delay_port_hold_paths {} {
  [llength $skipped] without setup for it"
 }
 
-# The late port registers move again as well: on final-eco-3 the fix stage's reroutes left 24 port
-# registers over the specification's 50 ps at SS in final-signoff-4 (u_output_queue.slot_number[4] at
-# 621 ps against a mean of 547 ps). On top-eco-16's extraction no base port register lies past the
-# bound, and the step moves none.
+# The late port registers and other late registers move again as well: on final-eco-3 the fix
+# stage's reroutes left 24 port registers over the specification's 50 ps at SS in final-signoff-4
+# (u_output_queue.slot_number[4] at 621 ps against a mean of 547 ps), and its worst setup path
+# (-32.9 ps at SS) started at u_issue.issued[6], clocked at 716 ps behind a slow wire. On
+# top-eco-16's extraction no base port register lies past the bound; one other register does.
 proc level_leaf_fixes {} {
   split_slow_leaves
-  advance_late_port_registers [clock_taps]
+  set taps [clock_taps]
+  advance_late_port_registers $taps
+  advance_late_registers $taps
   remove_unloaded_buffers_everywhere
   delay_port_hold_paths
 }
