@@ -273,6 +273,96 @@ proc leaf_sinks {net} {
   return $sinks
 }
 
+# Slow sinks join a leaf of their own tree near them, where one lies within leaf_join_reach of their
+# centroid with no macro between, clocks within leaf_join_skew of their own buffer, has room for
+# them under leaf_join_loads and no slow sink of its own. A copy of their buffer hangs on its input net, which
+# lengthens that net: on top-eco-17 the copy for u_output_queue.skid_data[177], in the slot between
+# the tile buffer's macros 2 and 3, hung on clknet_3_2_0 from x 261 um, and VSS drop at that net's
+# buffer, in the slot between macros 0 and 1, read 1.514% in its sign-off run against 1.5%, where
+# top-signoff-16 passed; five leaves of that slot lay within 3 um of the register.
+set leaf_join_reach 12.0
+set leaf_join_skew 15.0
+set leaf_join_loads 20
+
+proc crosses_macro {a b} {
+  lassign $a ax ay
+  lassign $b bx by
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x0 [expr {double([$box xMin]) / $units}]
+    set y0 [expr {double([$box yMin]) / $units}]
+    set x1 [expr {double([$box xMax]) / $units}]
+    set y1 [expr {double([$box yMax]) / $units}]
+    # the L-shaped route of the two points, either way round, passes through the box
+    foreach corner [list [list $bx $ay] [list $ax $by]] {
+      lassign $corner cx cy
+      set through 0
+      foreach segment [list [list $ax $ay $cx $cy] [list $cx $cy $bx $by]] {
+        lassign $segment sx0 sy0 sx1 sy1
+        if {max($sx0, $sx1) > $x0 && min($sx0, $sx1) < $x1 && max($sy0, $sy1) > $y0 && min($sy0, $sy1) < $y1} {
+          set through 1
+        }
+      }
+      if {!$through} {
+        break
+      }
+    }
+    if {$through} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc join_near_leaf {inst slow slow_leaves} {
+  global leaf_join_reach leaf_join_skew leaf_join_loads leaf_slew_allowed
+  set location [centroid $slow]
+  set domain [clock_domain [[$inst findITerm Y] getNet]]
+  set own_arrival [clock_arrival [iterm_pin [$inst findITerm Y]]]
+  if {$own_arrival eq ""} {
+    return ""
+  }
+  set excluded [lmap leaf $slow_leaves { [lindex $leaf 0] getName }]
+  set best ""
+  set best_distance $leaf_join_reach
+  foreach other [[ord::get_db_block] getInsts] {
+    set output [$other findITerm Y]
+    if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"
+        || [$other findITerm A] eq "NULL" || [$other getName] in $excluded} {
+      continue
+    }
+    set distance [distance [iterm_location $output] $location]
+    if {$distance >= $best_distance} {
+      continue
+    }
+    set net [$output getNet]
+    set sinks [leaf_sinks $net]
+    if {![llength $sinks] || [llength [$net getITerms]] - 1 + [llength $slow] > $leaf_join_loads
+        || [clock_domain $net] ne $domain || [crosses_macro [iterm_location $output] $location]} {
+      continue
+    }
+    set arrival [clock_arrival [iterm_pin $output]]
+    if {$arrival eq "" || abs($arrival - $own_arrival) > $leaf_join_skew} {
+      continue
+    }
+    set best $other
+    set best_distance $distance
+  }
+  if {$best eq ""} {
+    return ""
+  }
+  set net [[$best findITerm Y] getNet]
+  foreach iterm $slow {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  return [$best getName]
+}
+
 # A clock buffer with a slow register sink gives its slow sinks a copy of itself at their centroid,
 # on its own input net, so that they keep their stage count. The slow sinks are those nearer the
 # worst slew than the best; where every sink is slow, the copy takes them all and the buffer goes.
@@ -325,6 +415,15 @@ proc split_slow_leaves {} {
       }
     }
     set loads [expr {[llength [[$output getNet] getITerms]] - 1 + [llength [[$output getNet] getBTerms]]}]
+    set joined [join_near_leaf $inst $slow $leaves]
+    if {$joined ne ""} {
+      puts [format "%s: sink slew %.1f ps (best %.1f ps), %d of its %d loads join %s" \
+        [$inst getName] $worst $best [llength $slow] $loads $joined]
+      if {[llength $slow] == $loads} {
+        remove_unloaded_buffers [$output getNet]
+      }
+      continue
+    }
     set source [[$inst findITerm A] getNet]
     set buffer [add_tap_buffer [[$inst getMaster] getName] $source $slow [centroid $slow]]
     # insert_buffer puts a buffer for a single load on that load's own net, behind the slow wire:
