@@ -314,7 +314,13 @@ proc delay_hold_side_inputs {margin} {
 # input ports flat, at SS and FF, on the last extraction (flow/flat_port_hold.tcl), and each register
 # input under the margin gets hold cells there, or else ahead of the last gate's input on the path,
 # where the top's own setup slack takes them. A cell gives at least the least stage delay.
-set port_hold_margin 1.0
+#
+# With a 1 ps margin top-eco-19 delayed 820 inputs at FF, and the flat check on its finished
+# database still read five skid register inputs of column 3 between -0.30 and -0.01 ps, none of
+# them delayed: the round's own changes to the clock tree and its reroute moved them by up to
+# 1.3 ps. The margin is 3 ps, which about 1,040 inputs were under on top-eco-16's database; this
+# setting has not run yet.
+set port_hold_margin 3.0
 set port_hold_stage_least {SS 70.0 FF 35.0}
 set port_hold_stage_most 100.0
 set port_hold_buffer HB4xp67_ASAP7_75t_R
