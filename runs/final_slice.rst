@@ -193,3 +193,55 @@ iterations. The flow's report on its extraction reads setup -23.4 ps at SS
 ``u_output_queue.tile_data[269]``, hold +1.7 ps at FF, 70.0% of the core, and
 23 signal pins over the slew limit, worst 635.1 ps at ``_21905_/A2``. It has
 no fix stage yet.
+
+final-eco-3
+-----------
+
+The fix stage of commit 3ab743c on final-top-3 (7 threads, beside top-eco-16).
+Three attempts stopped on scan pins without access (SE and SI pins of the skid
+registers) and were started again from the routed database; the repairs of
+round 0 differed between attempts (148 cells in one, 132 in another) although
+the database and scripts were the same: the resizer is not deterministic here,
+and a rerun of this stage need not repeat these figures. It ended after a
+closing round (rounds 0 to 2 and a closing round 3 of 19 cells) with 0 router
+violations. The flow's report on its extraction: setup -32.9 ps at SS (total
+-110.6 ps, worst ``u_issue.issued[6]`` into ``u_output_queue.slot_number[1]``),
+hold -15.5 ps at FF (``tile_ready`` into ``u_output_queue.tile_data[262]``),
+70.0% of the core.
+
+Its sign-off run (final-top-signoff-1, ``signoff run`` with
+``-D build_root=build/final``, 6 cores; a first call without that setting read
+the base's paths and stopped on missing files, and is not counted) ended
+SIGNOFF FAIL with 26 checks passed: setup -32.9 ps at SS on 5 endpoints, hold
+-15.4 ps at FF on 8 endpoints (all ``tile_ready`` into the output registers),
+port skew 73.8 ps at SS on 24 port registers (``slot_number[4]`` at 621 ps
+against a mean of 547 ps), the stale pending row for signal slew, and no
+record row for ``wacc_final``. DRC, LVS, IR, equivalence, gate-level runs and
+routing pass. The project's own checks beside it: floorplan PASS, SLVT 4.8%,
+cells 40,921 placed (logic 17,138, clock 639, hold 3,999, repair 7,355, taps
+11,790), idle ratio 5.8% (6.58 of 114 mW), scan shift PASS, flat timing FAIL
+(SS func setup -32.9 ps and hold -29.2 ps; FF func hold -36.5 ps; FF shift
+hold -20.6 ps, all worst on ``tile_ready`` into ``tile_data[262]``).
+
+final-eco-4
+-----------
+
+final-eco-3 resumed after its round 2 with the fourth round of commit
+eca355d, 7 threads: slow clock sinks moved (the near-leaf rule of 2e85b3d came
+later), 84 late port registers in 9 groups and one late register moved to
+earlier taps, and the port paths timed flat: 6 register inputs at SS and 1,311
+at FF under 1 ps, 1,299 delayed with an HB4xp67 and 12 (``tile_ready`` into
+``slot_number``, ``tile_data`` and ``tile_group_end``, down to -10.8 ps) left
+for want of setup slack. 1,314 cells changed and 2,708 nets rerouted; its
+first attempt stopped on a pin without access, the second routed (markers
+1,497, 95, 72, 6, 6, 0). Its extraction read setup -66.2 ps at SS and hold
+-23.4 ps at FF, so a closing round ran: 12 threshold swaps took setup to
++6.1 ps on the estimates and 65 hold cells took hold to -11.6 ps (the rest on
+``tile_ready``'s select tree, which hold repair keeps off); 174 nets, markers
+2,130, 205, 104, 7, 0 in 34 min. The flow's report on the last extraction:
+setup -74.1 ps at SS (total -511.9 ps), hold -11.4 ps at FF, 0 router
+violations. The worst setup path now runs from ``u_issue.issued[6]``, clocked
+at 735.9 ps, into ``u_output_queue.slot_number[9]``, whose clock the port
+register move brought forward to 551.1 ps, through a 127 ps hold cell that the
+closing round put at that register's input: moving the late port registers
+earlier traded port skew for setup on the issue stage's paths into them.

@@ -849,10 +849,40 @@ Hold is at the same corner. A dash is a figure that the stage does not give.
      - 0
      - 69.8%
      - top_route_10.rst
+   * - top-eco-17
+     - ``wacc``
+     - top-eco-16 resumed with commit 9243c15's fourth round (slow clock sinks to copies of their buffers: 4 cells, 10 nets); then finish, GDS and top-signoff-17 (SIGNOFF FAIL, 28 passed: VSS IR drop 1.514% against 1.5%)
+     - +16.6 (sign-off)
+     - 0
+     - +0.3
+     - 0
+     - 0
+     - 69.8%
+     - top_route_10.rst
+   * - top-eco-19
+     - ``wacc``
+     - top-eco-16 resumed with commit 2e85b3d's fourth round (slow sinks to near leaves or copies, late registers, 820 flat port hold cells: 824 cells, 1,651 nets); then finish, GDS and top-signoff-19 (SIGNOFF PASS, 29 passed)
+     - +19.1 (sign-off)
+     - 0
+     - +1.3
+     - 0
+     - 0
+     - 69.9%
+     - top_route_10.rst
+   * - final-eco-4
+     - ``wacc`` (final)
+     - final-eco-3 resumed with commit eca355d's fourth round (1,314 cells, 2,708 nets) and a closing round (77 cells); flow report
+     - -74.1
+     - -511.9
+     - -11.4
+     - 0
+     - 0
+     - 70.0%
+     - final_slice.rst
 
 The layout pictures are ``wacc_place.png`` (the block after detailed
 placement, slices as their abstracts), ``wacc_slice_cts.png`` (the slice
 after its clock tree), ``wacc_cts.png`` (the block after its clock tree), ``wacc_slice_route.png`` (the routed slice, slice-route-4),
 ``wacc_route.png`` (the routed block, top-route-4) and ``wacc_final.png``
-(the finished block of top-eco-8, drawn by flow/picture.py from the final
+(the finished block of top-eco-19, drawn by flow/picture.py from the final
 stage's box list).

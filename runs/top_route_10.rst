@@ -287,3 +287,131 @@ The project's own checks beside it: floorplan PASS (69.8% before fill), SLVT
 4.2%, idle ratio 6.1% (6.48 of 107 mW), scan shift PASS, cells 39,101 placed
 (logic 16,024, clock 622, hold 3,732, repair 6,933, taps 11,790); flat timing
 FAIL: hold -8.4 ps at SS func and -7.6 ps at FF func, setup met.
+
+Tracing top-signoff-16's misses
+-------------------------------
+
+Clock slew. The 12 register clock pins over 60 ps at TT lay on three nets,
+read with the top's extraction in a session of its own:
+
+- ``clknet_leaf_84_clock_head_merge_net13090`` (driver at x 301.8, y 206.0 um):
+  five sinks (``u_output_queue.skid_data[205]`` and four more, 165 to 167 ps)
+  sit at x 287 to 290 um, in the slot between tile buffer macros 2 and 3; the
+  net's M2 and M3 route went 37 um north, round macro 3, and back. The fix
+  stage's leaf split had cut this leaf at its widest gap (13.2 um), which took
+  one sink east of the buffer off and left the five slow ones;
+- ``net15079`` and ``net15082``, behind the wire buffers ``wire15085`` and
+  ``wire15088`` 30 um from their loads, with ``u_issue.issued[3..8]`` at
+  104 to 144 ps: all sinks alike, so the split found no gap and left them;
+- ``u_output_queue.skid_data[177]`` (77 ps), in the same slot as the first
+  five, on a leaf west of macro 2.
+
+A single moved sink also got its buffer behind the slow wire instead of beside
+its leaf: ``insert_buffer`` puts the buffer for one load on that load's net.
+
+Flat hold. The port budgets count from the register nearest the mean clock
+arrival. Sign-off, with the slices as timing views, takes the top's own
+registers; the flat check takes the slices' registers too. Its reference
+stood 29.1 ps earlier at SS (454.7 against 483.8 ps) and the gap differed from
+register to register at FF: of the product inputs, sign-off read 2,700 under
+16.5 ps, while flat timing read 670 under 0 (``prod_data[442]``: +8.9 ps in
+sign-off, -7.6 ps flat). No offset on the top's own timing stands for it.
+
+top-eco-17
+----------
+
+The fix stage of commit 9243c15 resumed after round 2 of top-eco-16 (its saved
+database and extraction, through the stage's resume file), 8 threads, with a
+fourth round that moves slow clock sinks by slew (those nearer the worst slew
+than the best, all of them where they are alike) to a copy of their buffer on
+that buffer's input net, and repairs slew and capacitance alone. It moved 1
+sink of ``clkbuf_leaf_6`` (83.4 ps at SS), 5 of ``clkbuf_leaf_84``
+(171.3 ps), and all 4 and 2 sinks of ``wire15085`` and ``wire15088``, whose
+buffers went: 4 cells changed and 10 nets rerouted, router markers 303, 51,
+47, 3, 3, 0 in 29 min 39 s. The flow's report on its extraction: setup
++18.2 ps at SS, hold +0.3 ps at FF, 0 router violations. The worst register
+clock pin at TT read 43.4 ps in a session of its own.
+
+top-signoff-17
+--------------
+
+``signoff run signoff/wacc.toml --record`` on top-eco-17 after its finishing
+stage and GDS (5 cores), with slice-signoff-8 in the same folder: SIGNOFF FAIL
+with 28 checks passed. Setup +16.6 ps at SS, hold +0.3 ps, clocks (port skew
+and clock slew at every corner), signal slew, DRC, LVS, equivalence, gate-level
+runs, levels and goals pass. It failed only on static IR drop: VSS 1.514%
+(10.6 mV) against 1.5%, at ``sram_clock_buffer_13`` (x 262.2, y 231.1 um), in
+the slot between tile buffer macros 0 and 1, beside ``clkbuf_3_2_0``, whose net
+the copy for ``skid_data[177]`` had been hung on from 25 um away. VDD passed.
+top-signoff-16 passed both. The record was written in the run's folder and is
+not committed: the next run replaces this database.
+
+The project's own checks beside it: flat timing FAIL (SS func hold -8.0 ps,
+FF func hold -7.7 ps, setup met; shift passes, FF shift hold +0.3 ps), idle
+ratio 6.1%, scan shift PASS, cells 39,103 placed. The floorplan and SLVT
+lines of this run read the placed database and the netlists of an earlier
+run, by the helper's own settings; they are not figures of top-eco-17.
+
+Since commit 2e85b3d slow sinks first join a leaf of their own tree within
+12 um, with no macro between, within 15 ps of their own buffer and with room
+under 20 loads: five leaves of the slot lie within 3 um of ``skid_data[177]``,
+and on top-eco-16's database it joins ``clkbuf_leaf_34``.
+
+top-eco-18
+----------
+
+The fourth round of commit d67eeb5, resumed after round 2 of top-eco-16, 6
+threads: besides the sink moves it timed the port paths flat on the last
+extraction (flow/flat_port_hold.tcl, SS and FF side by side) and put an
+HB4xp67 at each register input under 1 ps of flat hold: 1 at SS
+(``read_done``, -8.40 ps, as the check read it) and 820 at FF, all with setup
+for it; 824 cells changed and 1,650 nets rerouted (markers 841, 81, 61). The
+kernel's out-of-memory killer stopped it in its fourth router iteration,
+with top-eco-17's finishing stage, its sign-off run and the final
+revision's fix stage on the machine (18.4 GB resident).
+
+top-eco-19
+----------
+
+The fourth round of commit 2e85b3d, resumed after round 2 of top-eco-16, 6
+threads: ``skid_data[177]`` joined ``clkbuf_leaf_34``; the five slow sinks of
+``clkbuf_leaf_84`` and the sinks of ``wire15085`` and ``wire15088`` moved to
+copies; one register clocked at 655.8 ps (its tree's mean 524.3 ps) moved to
+an earlier tap; no port register lay past the bound. The port paths timed flat
+on top-eco-16's extraction: 1 register input at SS (``read_done``, -8.40 ps)
+and 820 at FF under 1 ps, each delayed by an HB4xp67, all with setup for it.
+824 cells changed and 1,651 nets rerouted; router markers 702, 64, 51, 2, 2, 0
+in 33 min 12 s; the stage took 42 min. The flow's report on its extraction:
+setup +18.3 ps at SS, hold +1.3 ps at FF, 0 router violations, so no closing
+round ran. The port hold cells are named ``port_hold_*`` and the cell count
+below lists them with the repair buffers.
+
+top-signoff-19
+--------------
+
+``signoff run signoff/wacc.toml --record`` on top-eco-19 after its finishing
+stage and GDS (5 cores), with slice-signoff-8's folder beside it: SIGNOFF PASS
+with 29 checks passed. A first call in the same folder (4 cores) stopped with
+power and IR unable to read the slice's report, because the run's folder had
+been copied without the slice's sign-off; it was stopped and not counted.
+
+- setup +19.1 ps at SS (TT +127.1 ps, FF +181.8 ps; shift +326.5 ps), hold
+  +1.3 ps at FF (TT +12.0 ps, SS +24.2 ps);
+- port skew 34.1 ps, clock slew 39.5 ps, no signal slew, capacitance or fanout
+  violation;
+- static IR drop 1.38% (9.67 mV), power 348.7 mW with each slice at its own
+  run's 69.89 mW;
+- DRC, LVS, routing, equivalence, gate-level runs (20 of 20), crossings,
+  levels and goals pass; cell area 4,558.9 um2 at the top, 639,772 um of wire.
+
+Its figures are written to runs/signoff.csv. The project's own checks beside
+it: floorplan PASS on the finished database (0.699 of the core, the flow's
+bound 0.70), SLVT 4.2% (6,287 of 149,397 cells), cells 39,923 placed (logic
+16,024, clock 624, hold 3,732, repair 7,753 with the 820 port hold cells,
+taps 11,790), idle ratio 6.1% (6.48 of 107 mW), scan shift PASS. Flat timing
+FAIL at FF func only: hold -0.3 ps at ``prod_data[881]`` into
+``g_column[3].u_skid.entry_data[0][17]`` (five column-3 skid inputs between
+-0.30 and -0.01 ps, none of them delayed by the round); SS func passes (setup
++6.4 ps, hold +7.8 ps), and both shift runs pass (hold +24.2 ps at SS and
++1.6 ps at FF). Commit d931525 raises the round's flat margin to 3 ps; that
+setting has not run.
