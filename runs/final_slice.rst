@@ -245,3 +245,22 @@ at 735.9 ps, into ``u_output_queue.slot_number[9]``, whose clock the port
 register move brought forward to 551.1 ps, through a 127 ps hold cell that the
 closing round put at that register's input: moving the late port registers
 earlier traded port skew for setup on the issue stage's paths into them.
+
+Its sign-off run (final-top-signoff-2, ``--record`` in the run's folder, 4
+cores, beside top-eco-19's) ended SIGNOFF FAIL with 27 checks passed; DRC,
+LVS, IR, power, equivalence, gate-level runs and routing pass. It failed on:
+
+- setup -74.1 ps at SS on 12 endpoints (``issued[6]`` into
+  ``slot_number[9]``), hold -12.9 ps at FF and -2.8 ps at TT on 3 and 2
+  endpoints (``tile_ready`` into ``tile_data[264]``);
+- port skew 92.7 ps at SS on 7 port registers (``tile_data[242]`` at 641 ps
+  against a mean of 548 ps), and clock slew 109.8 ps at TT on 15 register
+  clock pins (``skid_data[157]``): this round ran before the near-leaf rule
+  of 2e85b3d.
+
+Its record rows were not committed. The project's own checks beside it:
+floorplan FAIL (0.701 of the core against the flow's 0.70, with 1,299 port
+hold cells), SLVT 4.8%, cells 42,295 placed (logic 17,138, clock 648, hold
+4,064, repair 8,655, taps 11,790), idle ratio 5.7% (6.58 of 115 mW), scan
+shift PASS, flat timing FAIL (SS func setup -74.1 ps and hold -27.1 ps, FF
+func hold -32.8 ps, FF shift hold -16.5 ps; SS shift passes).
