@@ -140,8 +140,10 @@ Open:
   `u_output_queue.slot_number[9]`) and hold -11.4 ps at FF (`tile_ready`
   into the output registers, whose hold repair keeps off the select tree).
   final-eco-3's sign-off run (final-top-signoff-1) ended SIGNOFF FAIL with 26
-  checks passed (setup -32.9 ps, hold -15.4 ps, port skew 73.8 ps); the
-  sign-off run on final-eco-4 had not ended when this was written. The
+  checks passed (setup -32.9 ps, hold -15.4 ps, port skew 73.8 ps), and
+  final-eco-4's (final-top-signoff-2) with 27 (setup -74.1 ps, hold
+  -12.9 ps, port skew 92.7 ps, clock slew 109.8 ps at TT), with the project's
+  floorplan check at 0.701 of the core against 0.70. The
   comparison of the two revisions' layouts, the final revision's `make
   signoff` and release 1.0 wait on it.
 
