@@ -69,9 +69,9 @@ revisions' bench, coverage and mutants), 2943ff8 (16 min 36 s), 45be8cd
 (21 min 37 s, with two layout runs on the machine) 86bac1e (19 min 07 s,
 with the top's fix stage and the final top's routing on the machine) and
 686be22 (23 min 28 s, with a fix-stage trial on the machine), 6437060 (36 min
-22 s, with two fix stages on the machine) and 2e85b3d (19 min 37 s, with two
-fix stages on the machine); the commits after 2e85b3d change the top's fix
-stage margin, which CI does not run, and records.
+22 s, with two fix stages on the machine), 2e85b3d (19 min 37 s, with two
+fix stages on the machine) and c03c9ad (19 min 30 s, with a sign-off run and
+a fix stage on the machine); the commits after c03c9ad change only records.
 
 | target | specification | measured | run |
 |---|---|---|---|
