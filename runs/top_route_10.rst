@@ -415,3 +415,20 @@ FAIL at FF func only: hold -0.3 ps at ``prod_data[881]`` into
 +6.4 ps, hold +7.8 ps), and both shift runs pass (hold +24.2 ps at SS and
 +1.6 ps at FF). Commit d931525 raises the round's flat margin to 3 ps; that
 setting has not run.
+
+top-eco-20
+----------
+
+The fourth round of commit d931525 (flat port hold margin 3 ps), resumed after
+round 2 of top-eco-16, 8 threads: the same clock moves as top-eco-19, and
+1,042 register inputs at FF under 3 ps flat (and ``read_done`` at SS) delayed,
+all with setup for it; 1,046 cells changed and 2,095 nets rerouted; router
+markers 804, 62, 55, 2, 2, 0 in 27 min 47 s. The flow's report on its
+extraction: setup +18.4 ps at SS, hold +1.6 ps at FF, 0 router violations, no
+closing round. After its finishing stage and GDS the project's own checks
+read flat timing PASS at every corner and mode: SS func setup +6.4 ps and hold
++14.0 ps, FF func setup +199.4 ps and hold +1.6 ps (worst now a scan path,
+``u_merge.tile_data[262]`` into ``tile_data[270]/SI``), shift hold +24.2 ps at
+SS and +1.6 ps at FF; floorplan PASS (0.699 of the core), SLVT 4.2% (6,287 of
+149,619 cells). Its sign-off run (top-signoff-20) had started and had not
+ended when this was recorded.

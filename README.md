@@ -51,8 +51,9 @@ These figures come from runs, not from one clean `make signoff`: the top's
 fix stage was resumed from a saved round, and the resizer is not deterministic
 here (final-eco-3 repaired 148 and 132 cells in two attempts on the same
 database), so a rebuild from the committed scripts need not repeat them. Since
-d931525 the fix stage's flat port hold margin is 3 ps instead of 1 ps; that
-setting has not run.
+d931525 the fix stage's flat port hold margin is 3 ps instead of 1 ps; with
+it top-eco-20 passes the flat check, and its sign-off run was still running
+when this was written.
 
 The final revision's slice is signed off (final-signoff-4: SIGNOFF PASS, 28
 checks). Its top is not: after two fix stages (final-eco-3 and final-eco-4)
@@ -123,8 +124,10 @@ rows written to runs/signoff.csv).
 Open:
 
 - flat timing on top-eco-19: hold -0.3 ps at FF func on five column-3 skid
-  inputs, which the fix stage's flat port hold (1 ps margin) did not reach;
-  the margin is 3 ps since d931525, not yet run (signoff/pending);
+  inputs, which the fix stage's flat port hold (1 ps margin) did not reach.
+  With the 3 ps margin of d931525, top-eco-20 passes flat timing at every
+  corner and mode (FF func hold +1.6 ps, SS func +14.0 ps), but its sign-off
+  run had not ended when this was written (signoff/pending);
 - one clean `make signoff` of the base revision on the current scripts: the
   top's signed-off database comes from a fix stage resumed from a saved round,
   and `make signoff` last ran from a clean checkout at 94d5e8c, so its time
