@@ -413,8 +413,8 @@ FAIL at FF func only: hold -0.3 ps at ``prod_data[881]`` into
 ``g_column[3].u_skid.entry_data[0][17]`` (five column-3 skid inputs between
 -0.30 and -0.01 ps, none of them delayed by the round); SS func passes (setup
 +6.4 ps, hold +7.8 ps), and both shift runs pass (hold +24.2 ps at SS and
-+1.6 ps at FF). Commit d931525 raises the round's flat margin to 3 ps; that
-setting has not run.
++1.6 ps at FF). Commit d931525 raises the round's flat margin to 3 ps, which
+top-eco-20 ran.
 
 top-eco-20
 ----------
