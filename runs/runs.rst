@@ -869,6 +869,16 @@ Hold is at the same corner. A dash is a figure that the stage does not give.
      - 0
      - 69.9%
      - top_route_10.rst
+   * - top-eco-20
+     - ``wacc``
+     - top-eco-16 resumed with commit d931525's fourth round (flat port hold margin 3 ps: 1,046 cells, 2,095 nets); then finish, GDS, top-signoff-20 (SIGNOFF PASS, 29 passed) and flat timing PASS
+     - +15.2 (sign-off)
+     - 0
+     - +1.6
+     - 0
+     - 0
+     - 69.9%
+     - top_route_10.rst
    * - final-eco-4
      - ``wacc`` (final)
      - final-eco-3 resumed with commit eca355d's fourth round (1,314 cells, 2,708 nets) and a closing round (77 cells); flow report
@@ -884,5 +894,5 @@ The layout pictures are ``wacc_place.png`` (the block after detailed
 placement, slices as their abstracts), ``wacc_slice_cts.png`` (the slice
 after its clock tree), ``wacc_cts.png`` (the block after its clock tree), ``wacc_slice_route.png`` (the routed slice, slice-route-4),
 ``wacc_route.png`` (the routed block, top-route-4) and ``wacc_final.png``
-(the finished block of top-eco-19, drawn by flow/picture.py from the final
+(the finished block of top-eco-20, drawn by flow/picture.py from the final
 stage's box list).

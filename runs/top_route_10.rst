@@ -430,5 +430,21 @@ read flat timing PASS at every corner and mode: SS func setup +6.4 ps and hold
 +14.0 ps, FF func setup +199.4 ps and hold +1.6 ps (worst now a scan path,
 ``u_merge.tile_data[262]`` into ``tile_data[270]/SI``), shift hold +24.2 ps at
 SS and +1.6 ps at FF; floorplan PASS (0.699 of the core), SLVT 4.2% (6,287 of
-149,619 cells). Its sign-off run (top-signoff-20) had started and had not
-ended when this was recorded.
+149,619 cells). Its sign-off run is top-signoff-20.
+
+top-signoff-20
+--------------
+
+``signoff run signoff/wacc.toml --record`` on top-eco-20 after its finishing
+stage and GDS (4 cores), with slice-signoff-8's folder beside it: SIGNOFF PASS
+with 29 checks passed. Setup +15.2 ps at SS (TT +127.0 ps, FF +181.7 ps; shift
++326.5 ps), hold +1.6 ps at FF (TT +12.0 ps, SS +24.2 ps), port skew 34.1 ps,
+clock slew 39.5 ps, no signal slew, capacitance or fanout violation, static IR
+drop 1.38% (9.67 mV) at 348.8 mW, cell area 4,581.6 um2 at the top, 640,020 um
+of wire; DRC, LVS, routing, equivalence, gate-level runs, crossings, levels
+and goals pass. Its figures replace top-signoff-19's in runs/signoff.csv. The
+project's own checks beside it, all on the finished databases: flat timing
+PASS at SS and FF in both modes (above), floorplan PASS (0.699 of the core),
+SLVT 4.2%, cells 40,145 placed (logic 16,024, clock 624, hold 3,732, repair
+7,975 with 1,042 port hold cells, taps 11,790), idle ratio 6.1% (6.48 of
+107 mW), scan shift PASS.

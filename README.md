@@ -31,29 +31,27 @@ per output register (*Winograd output accumulator specification*, RTL freeze).
 
 Both levels of the base revision are signed off. The slice's figures come from
 slice-7c (slice-signoff-8: SIGNOFF PASS, 28 checks). The top's come from
-top-eco-19: top-route-11 (commit bf2fb79's top on slice-7c's views) through
+top-eco-20: top-route-11 (commit bf2fb79's top on slice-7c's views) through
 the fix stage on the routed database. That stage ran at commit 6437060
 (top-eco-16: two repair rounds, 170 cells changed, 0 router violations) and
-was resumed after its third round with commit 2e85b3d's fourth round, which
+was resumed after its third round with commit d931525's fourth round, which
 moves slow clock sinks to a near leaf of their own tree or to a copy of their
 buffer, moves late registers to earlier taps, times the port paths flat and
-delays each register input under 1 ps of flat hold with a hold cell (824
-cells changed, 1,651 nets rerouted, 0 router violations). Its sign-off run,
-top-signoff-19 with slice-signoff-8 in the same folder, ended SIGNOFF PASS
-with 29 checks passed, and runs/signoff.csv is recorded from it (*Top hold
-repair off the select tree, and the configuration registers moved*, from
-"Tracing top-signoff-16's misses" to "top-signoff-19"). The project's own
-flat timing check still misses hold by 0.3 ps at FF (below). The figures on
-this page come from runs of the scripts up to commit 2e85b3d, named in each
-row.
+delays each register input under 3 ps of flat hold with a hold cell (1,046
+cells changed, 2,095 nets rerouted, 0 router violations). Its sign-off run,
+top-signoff-20 with slice-signoff-8 in the same folder, ended SIGNOFF PASS
+with 29 checks passed, runs/signoff.csv is recorded from it, and the
+project's own checks pass on it, flat timing included (*Top hold repair off
+the select tree, and the configuration registers moved*, from "Tracing
+top-signoff-16's misses" to "top-signoff-20"). The same round with a 1 ps
+margin (top-eco-19, commit 2e85b3d) also signed off (top-signoff-19) but
+missed flat hold by 0.3 ps at FF. The figures on this page come from runs of
+the scripts up to commit d931525, named in each row.
 
 These figures come from runs, not from one clean `make signoff`: the top's
 fix stage was resumed from a saved round, and the resizer is not deterministic
 here (final-eco-3 repaired 148 and 132 cells in two attempts on the same
-database), so a rebuild from the committed scripts need not repeat them. Since
-d931525 the fix stage's flat port hold margin is 3 ps instead of 1 ps; with
-it top-eco-20 passes the flat check, and its sign-off run was still running
-when this was written.
+database), so a rebuild from the committed scripts need not repeat them.
 
 The final revision's slice is signed off (final-signoff-4: SIGNOFF PASS, 28
 checks). Its top is not: after two fix stages (final-eco-3 and final-eco-4)
@@ -83,20 +81,20 @@ a fix stage on the machine); the commits after c03c9ad change only records.
 | slice setup and hold, every corner | slack of at least 0 | setup +6.4 ps at SS, hold +12.1 ps at FF (slice-signoff-6: +6.7 and +10.1 ps) | slice-7c, signed off again on the current RTL in slice-signoff-8 (SIGNOFF PASS); slice-signoff-6 and make-signoff-3 (SIGNOFF PASS) |
 | final revision's slice setup and hold, every corner | slack of at least 0 | setup +6.7 ps at SS, hold +13.8 ps; port skew 42.7 ps, clock slew 30.3 ps, IR drop 0.38%, 53.1 mW | final-signoff-4 (SIGNOFF PASS) on final-slice-4 |
 | slice port skew | at most 50 ps | 36.2 ps at SS (slice-7, before the fix stage's second clock round: 59.2 ps) | slice-7c; slice-signoff-6: 45.1 ps |
-| top setup and hold | slack of at least 0 | setup +19.1 ps at SS (TT +127.1 ps, FF +181.8 ps; shift +326.5 ps), hold +1.3 ps at FF (TT +12.0 ps, SS +24.2 ps); top-signoff-8: -77.5 ps and +11.4 ps | top-signoff-19 (top-eco-19 on top-route-11, SIGNOFF PASS) |
-| top port skew, clock slew | at most 50 ps, 60 ps | port skew 34.1 ps, clock slew 39.5 ps (top-signoff-16: clock slew 167 ps at TT on 12 pins, traced to leaves routed round the tile buffer macros) | top-signoff-19 |
-| flat timing, SS and FF | slack of at least 0 | FF func: hold -0.3 ps (five column-3 skid inputs between -0.30 and -0.01 ps), setup +199.1 ps; SS func: setup +6.4 ps, hold +7.8 ps; shift: hold +24.2 ps (SS) and +1.6 ps (FF), setup +326.5 ps and +595.9 ps; missed, in signoff/pending | `make check-flat-timing` beside top-signoff-19 (top-eco-19, slice-7c) |
+| top setup and hold | slack of at least 0 | setup +15.2 ps at SS (TT +127.0 ps, FF +181.7 ps; shift +326.5 ps), hold +1.6 ps at FF (TT +12.0 ps, SS +24.2 ps); top-signoff-19: +19.1 and +1.3 ps; top-signoff-8: -77.5 ps and +11.4 ps | top-signoff-20 (top-eco-20 on top-route-11, SIGNOFF PASS) |
+| top port skew, clock slew | at most 50 ps, 60 ps | port skew 34.1 ps, clock slew 39.5 ps (top-signoff-16: clock slew 167 ps at TT on 12 pins, traced to leaves routed round the tile buffer macros) | top-signoff-20 |
+| flat timing, SS and FF | slack of at least 0 | SS func: setup +6.4 ps, hold +14.0 ps; FF func: setup +199.4 ps, hold +1.6 ps; shift: hold +24.2 ps (SS) and +1.6 ps (FF), setup +326.5 ps and +595.9 ps (top-eco-19: FF func hold -0.3 ps) | `make check-flat-timing` beside top-signoff-20 (top-eco-20, slice-7c) |
 | partition starting utilization | 50% | slice 50.0% (block 68.4%) | slice and block floorplans, `make check-floorplan-*` |
 | channels between slices | at most 12 um | 12.0 um | top placement, `check-floorplan-wacc` |
 | outline | near 2.5:1 | block die 605.34 x 243.54 um (2.49), slice die 140.40 x 168.48 um | floorplans |
-| placed cells | about 97,000 (102,426 synthesized, DR-7) | slice 33,595 with taps (logic 21,587, clock 333, hold 4,559, repair 3,837, taps 3,279); top 39,923 (logic 16,024, clock 624, hold 3,732, repair 7,753 with 820 flat port hold cells, taps 11,790); block 174,303, of which 102,372 logic cells | `make check-cells` on slice-7c and top-eco-19 |
-| SLVT share of cells | at most 28% | 4.2% (6,287 of the block's 149,397 cells) | `make check-slvt` beside top-signoff-19 |
-| static IR drop | 1.5% per level | slice 0.44% at 69.9 mW; top 1.38% (9.67 mV) at 348.7 mW, the four slices' full load included (top-signoff-17: VSS 1.514%, failed, before the clock sink moves of 2e85b3d) | slice-7c, top-signoff-19 |
-| idle standard-cell power | at most 15% of full load | 6.1% (6.48 mW idle, 107 mW at full load, TT, gate-level activity of the workload on the final netlists; the power report gives three significant figures) | `make check-idle-ratio` beside top-signoff-19 |
-| routing | no overflow, no router violation | 0 and 0 at both levels | slice-7c, top-route-11, top-eco-19, top-signoff-19 |
-| DRC, LVS | clean | drc and lvs pass at both levels | slice-7c, top-signoff-19 |
-| hardened slice judged at the top | levels passes | passes with slice-signoff-8 (SIGNOFF PASS, 28 passed) in the same folder | top-signoff-19 |
-| scan shift | every chain of the final netlists | 21 chains, 0 of 200 bits wrong in each; PASS on top-eco-19 and slice-7c | `make check-scan-shift` beside top-signoff-19 |
+| placed cells | about 97,000 (102,426 synthesized, DR-7) | slice 33,595 with taps (logic 21,587, clock 333, hold 4,559, repair 3,837, taps 3,279); top 40,145 (logic 16,024, clock 624, hold 3,732, repair 7,975 with 1,042 flat port hold cells, taps 11,790); block 174,525, of which 102,372 logic cells | `make check-cells` on slice-7c and top-eco-20 |
+| SLVT share of cells | at most 28% | 4.2% (6,287 of the block's 149,619 cells) | `make check-slvt` beside top-signoff-20 |
+| static IR drop | 1.5% per level | slice 0.44% at 69.9 mW; top 1.38% (9.67 mV) at 348.8 mW, the four slices' full load included (top-signoff-17: VSS 1.514%, failed, before the clock sink moves of 2e85b3d) | slice-7c, top-signoff-20 |
+| idle standard-cell power | at most 15% of full load | 6.1% (6.48 mW idle, 107 mW at full load, TT, gate-level activity of the workload on the final netlists; the power report gives three significant figures) | `make check-idle-ratio` beside top-signoff-20 |
+| routing | no overflow, no router violation | 0 and 0 at both levels | slice-7c, top-route-11, top-eco-20, top-signoff-20 |
+| DRC, LVS | clean | drc and lvs pass at both levels | slice-7c, top-signoff-20 |
+| hardened slice judged at the top | levels passes | passes with slice-signoff-8 (SIGNOFF PASS, 28 passed) in the same folder | top-signoff-20 |
+| scan shift | every chain of the final netlists | 21 chains, 0 of 200 bits wrong in each; PASS on top-eco-20 and slice-7c | `make check-scan-shift` beside top-signoff-20 |
 
 ## Status
 
@@ -108,9 +106,10 @@ from the base netlist, which the locked outline goals confirm; the flow
 through routing, an incremental fix stage on the routed database, fill and
 GDS at both levels; the base revision signed off at both levels: the slice
 (slice-7c, slice-signoff-8 and make-signoff-3: SIGNOFF PASS, 28 checks) and
-the top (top-eco-19, top-signoff-19: SIGNOFF PASS, 29 checks, with setup
-+19.1 ps, hold +1.3 ps, port skew 34.1 ps, clock slew 39.5 ps and IR drop
-1.38%), both recorded in runs/signoff.csv; the top's utilization within the
+the top (top-eco-20, top-signoff-20: SIGNOFF PASS, 29 checks, with setup
++15.2 ps, hold +1.6 ps, port skew 34.1 ps, clock slew 39.5 ps and IR drop
+1.38%), both recorded in runs/signoff.csv; flat timing at SS and FF in both
+modes on top-eco-20; the top's utilization within the
 flow's bound (0.699 of the core on the finished database); scan shift through
 all 21 chains; `signoff run --early` clean on both levels; the project's own
 checks, each shown failing on a bad input; `make handoff`, which builds GDS,
@@ -123,11 +122,6 @@ rows written to runs/signoff.csv).
 
 Open:
 
-- flat timing on top-eco-19: hold -0.3 ps at FF func on five column-3 skid
-  inputs, which the fix stage's flat port hold (1 ps margin) did not reach.
-  With the 3 ps margin of d931525, top-eco-20 passes flat timing at every
-  corner and mode (FF func hold +1.6 ps, SS func +14.0 ps), but its sign-off
-  run had not ended when this was written (signoff/pending);
 - one clean `make signoff` of the base revision on the current scripts: the
   top's signed-off database comes from a fix stage resumed from a saved round,
   and `make signoff` last ran from a clean checkout at 94d5e8c, so its time
@@ -135,9 +129,10 @@ Open:
 - the slice's own insertion delay (299.7 ps at SS) and the balanced trunk that
   the review asked for: three trials of the tree builder's settings did not
   lower it (*Slice clock tree and its insertion delay*);
-- the top's fix stage changed 170 cells in its first three rounds and 824 in
-  the fourth (820 of them flat port hold cells), each round under the 1,500
-  cells an incremental round should change;
+- the top's fix stage changed 170 cells in its first three rounds and 1,046
+  in the fourth (1,042 of them flat port hold cells, top-eco-20), each round
+  under the 1,500 cells an incremental round should change; this is a record,
+  not a miss;
 - the final revision's top: after final-eco-3 and final-eco-4 its flow
   report reads setup -74.1 ps at SS (`u_issue.issued[6]` into
   `u_output_queue.slot_number[9]`) and hold -11.4 ps at FF (`tile_ready`
@@ -150,9 +145,10 @@ Open:
   comparison of the two revisions' layouts, the final revision's `make
   signoff` and release 1.0 wait on it.
 
-The base revision is signed off at both levels by `signoff`; the design as a
-whole is not released: the final revision's top misses, and the flat timing
-check misses by 0.3 ps.
+The base revision is signed off at both levels by `signoff`, and the
+project's own checks pass on its finished databases; the design as a whole is
+not released: the final revision's top misses, and the base's figures come
+from a resumed fix stage, not from one clean `make signoff`.
 
 ## Build and test
 
