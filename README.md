@@ -70,7 +70,7 @@ with the top's fix stage and the final top's routing on the machine) and
 686be22 (23 min 28 s, with a fix-stage trial on the machine), 6437060 (36 min
 22 s, with two fix stages on the machine), 2e85b3d (19 min 37 s, with two
 fix stages on the machine) and c03c9ad (19 min 30 s, with a sign-off run and
-a fix stage on the machine); the commits after c03c9ad change only records.
+a fix stage on the machine) and 45e0b20 (16 min 02 s); the commits after 45e0b20 change only records.
 
 | target | specification | measured | run |
 |---|---|---|---|
