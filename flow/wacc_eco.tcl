@@ -234,13 +234,20 @@ proc remove_unloaded_buffers_everywhere {} {
   }
 }
 
+# The register moves read arrivals and taps before the leaf splits: a split's copy and its new net
+# have no parasitics until the round is routed, so the arrivals behind it read early. On
+# final-eco-4 (splits first), u_issue.issued[6] moved to a tap on a split copy that read 507.3 ps
+# and was clocked at 735.9 ps on the round's extraction, the start of its worst setup path
+# (-74.1 ps at SS), and port registers on split copies read early enough to stay where they were
+# (port skew 92.7 ps in final-top-signoff-2). The splits then see the moved registers on new nets,
+# which read fast, and leave them.
 proc level_clock_fixes {} {
   pad_gate_trees "eco round $::eco_round"
-  split_slow_leaves
   set taps [clock_taps]
   delay_early_port_registers $taps
   advance_late_port_registers $taps
   advance_late_registers $taps
+  split_slow_leaves
   remove_unloaded_buffers_everywhere
 }
 
@@ -442,10 +449,10 @@ proc delay_port_hold_paths {} {
 # (-32.9 ps at SS) started at u_issue.issued[6], clocked at 716 ps behind a slow wire. On
 # top-eco-16's extraction no base port register lies past the bound; one other register does.
 proc level_leaf_fixes {} {
-  split_slow_leaves
   set taps [clock_taps]
   advance_late_port_registers $taps
   advance_late_registers $taps
+  split_slow_leaves
   remove_unloaded_buffers_everywhere
   delay_port_hold_paths
 }
