@@ -17,7 +17,16 @@ proc add_tap_buffer {cell net iterms location} {
     -buffer_name $name -net_name ${name}_net -load_pins_on_diff_nets
   set output [[lindex $iterms 0] getNet]
   $output setSigType CLOCK
-  return [[net_driver $output] getInst]
+  set buffer [[net_driver $output] getInst]
+  # insert_buffer ignores -net for a single load (RSZ-0069) and puts the buffer on that load's own
+  # net, behind the wire that made it late: the buffer moves to the tap's net. On final-eco-4 and
+  # final-eco-5, u_issue.issued[6] so stayed behind its slow wire and gained a stage (716 to 736 ps).
+  set input [$buffer findITerm A]
+  if {[$input getNet] ne $net} {
+    $input disconnect
+    $input connect $net
+  }
+  return $buffer
 }
 
 # The gate trees are padded to the slices' registers on the parasitics at hand: global-routing
@@ -426,13 +435,6 @@ proc split_slow_leaves {} {
     }
     set source [[$inst findITerm A] getNet]
     set buffer [add_tap_buffer [[$inst getMaster] getName] $source $slow [centroid $slow]]
-    # insert_buffer puts a buffer for a single load on that load's own net, behind the slow wire:
-    # the copy is moved to the source net
-    set copy_input [$buffer findITerm A]
-    if {[$copy_input getNet] ne $source} {
-      $copy_input disconnect
-      $copy_input connect $source
-    }
     puts [format "%s: sink slew %.1f ps (best %.1f ps), %d of its %d loads move to %s" \
       [$inst getName] $worst $best [llength $slow] $loads [$buffer getName]]
     if {[llength $slow] == $loads} {

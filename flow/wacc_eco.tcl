@@ -60,8 +60,16 @@ set eco_hold_margin 5
 # top-route-4's extraction the port registers' mean was 825.1 ps at SS, with column 0's skid
 # registers up to 890.1 ps and two of the idle control's slice enables at 988.3 ps; the delay
 # chains balance whole groups, so single late leaves stay late.
+#
+# Only registers past 45 ps move, 5 ps inside the specification's 50: on final-eco-5's round, nine
+# groups between 40 and 73 ps late moved to taps 20 to 57 um away, whose wires and new buffers took
+# 45 to 100 ps where the move allowed 25. The six groups within the bound (586 to 589 ps, mean
+# 548 ps) came out at 576 to 639 ps, no earlier, and split neighbours of a scan chain apart
+# (u_output_queue.tile_data[308] to [309]: hold -43.8 ps at FF); the three past it (600 to 621 ps)
+# came to 576 to 593 ps.
+set late_port_allowed 45
 proc advance_late_port_registers {taps} {
-  global port_skew_allowed port_buffer_delay port_tap_reach eco_clock_buffer
+  global port_skew_allowed late_port_allowed port_buffer_delay port_tap_reach eco_clock_buffer
   set registers {}
   set arrivals [dict create]
   set sum 0.0
@@ -82,7 +90,7 @@ proc advance_late_port_registers {taps} {
 
   set late [dict create]
   foreach inst $registers {
-    if {[dict get $arrivals [$inst getName]] > $mean + $port_skew_allowed} {
+    if {[dict get $arrivals [$inst getName]] > $mean + $late_port_allowed} {
       set iterm [$inst findITerm CLK]
       dict lappend late [[$iterm getNet] getName] $iterm
     }
@@ -328,9 +336,18 @@ proc delay_hold_side_inputs {margin} {
 # 1.3 ps. The margin is 3 ps, which about 1,040 inputs were under on top-eco-16's database; this
 # setting has not run yet.
 set port_hold_margin 3.0
-set port_hold_stage_least {SS 70.0 FF 35.0}
-set port_hold_stage_most 100.0
-set port_hold_buffer HB4xp67_ASAP7_75t_R
+#
+# Two hold cells, the smaller first: on final-eco-5's round, 17 register inputs on tile_ready's
+# paths (tile_group_end at -10.5 ps flat at FF, tile_data[242] at -8.6 ps) had no pin with the
+# 110 ps of setup that one HB4xp67 costs at SS, though each needed under 14 ps at FF. The kit's
+# tables give HB1xp67 (0.058 um2) 12 to 18 ps at FF and 23 to 36 ps at SS on a few fF, and
+# HB4xp67 (0.102 um2) 35 to 49 ps at FF and 69 to 124 ps at SS; a stage's least delay counts for
+# hold and its most, at SS with a slow input, for setup. Each input gets the option of least setup
+# cost whose cells a pin on the path has room for; the smaller cell serves at most two stages.
+set port_hold_options {
+  HB1xp67_ASAP7_75t_R {SS 22.0 FF 12.0} 60.0 2
+  HB4xp67_ASAP7_75t_R {SS 70.0 FF 35.0} 130.0 100
+}
 set port_hold_threads 4
 
 proc flat_port_hold_paths {} {
@@ -379,19 +396,17 @@ proc flat_port_hold_paths {} {
 }
 
 proc delay_port_hold_paths {} {
-  global port_hold_margin port_hold_stage_least port_hold_stage_most port_hold_buffer
+  global port_hold_margin port_hold_options
   set block [ord::get_db_block]
   set found [flat_port_hold_paths]
-  unset_dont_use [get_lib_cells */$port_hold_buffer]
   set index 0
   set delayed 0
   set skipped {}
+  set used [dict create]
+  foreach {cell least most allowed} $port_hold_options {
+    unset_dont_use [get_lib_cells */$cell]
+  }
   dict for {endpoint corners} $found {
-    set stages 1
-    dict for {corner slack} $corners {
-      set stages [expr {max($stages, int(ceil(($port_hold_margin - $slack) / [dict get $port_hold_stage_least $corner])))}]
-    }
-    set cost [expr {$stages * $port_hold_stage_most + 10.0}]
     if {[string match u_slice_* $endpoint]} {
       lappend skipped $endpoint
       puts "$endpoint: flat port hold $corners inside a slice, not repaired at the top"
@@ -401,46 +416,67 @@ proc delay_port_hold_paths {} {
     if {$pin eq ""} {
       error "flat port hold names $endpoint, which the top does not have"
     }
-    set target ""
-    if {[get_property $pin slack_max] > $cost} {
-      set target $pin
-    } else {
-      # the last gate's inputs on the way to the register, where setup allows
-      set iterm [sta::sta_to_db_pin $pin]
-      set driver [net_driver [$iterm getNet]]
-      if {$driver ne "NULL" && ![[[$driver getInst] getMaster] isSequential]} {
-        foreach input [[$driver getInst] getITerms] {
-          if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
-            set input_pin [get_pins [iterm_pin $input]]
-            if {[get_property $input_pin slack_max] > $cost && [get_property $input_pin slack_min] < $port_hold_margin + 20.0} {
-              set target $input_pin
-              break
-            }
+    set options {}
+    foreach {cell least most allowed} $port_hold_options {
+      set stages 1
+      dict for {corner slack} $corners {
+        set stages [expr {max($stages, int(ceil(($port_hold_margin - $slack) / [dict get $least $corner])))}]
+      }
+      if {$stages <= $allowed} {
+        lappend options [list $cell $stages [expr {$stages * $most + 10.0}]]
+      }
+    }
+    set options [lsort -real -index 2 $options]
+    # the register input where its own setup slack allows, else the last gate's inputs on the way
+    set candidates [list $pin]
+    set iterm [sta::sta_to_db_pin $pin]
+    set driver [net_driver [$iterm getNet]]
+    if {$driver ne "NULL" && ![[[$driver getInst] getMaster] isSequential]} {
+      foreach input [[$driver getInst] getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+          set input_pin [get_pins [iterm_pin $input]]
+          if {[get_property $input_pin slack_min] < $port_hold_margin + 20.0} {
+            lappend candidates $input_pin
           }
         }
       }
     }
+    set target ""
+    foreach option $options {
+      lassign $option cell stages cost
+      foreach candidate $candidates {
+        if {[get_property $candidate slack_max] > $cost} {
+          set target $candidate
+          break
+        }
+      }
+      if {$target ne ""} {
+        break
+      }
+    }
     if {$target eq ""} {
       lappend skipped $endpoint
-      puts [format "%s: flat port hold %s needs %d stages, and no pin on the path has %.0f ps of setup for them" \
-        $endpoint $corners $stages $cost]
+      puts [format "%s: flat port hold %s, and no pin on the path has setup for any of %s" $endpoint $corners $options]
       continue
     }
-    set iterm [sta::sta_to_db_pin $target]
-    set location [iterm_location $iterm]
+    set target_iterm [sta::sta_to_db_pin $target]
+    set location [iterm_location $target_iterm]
     for {set k 0} {$k < $stages} {incr k} {
       while {[$block findInst port_hold_$index] ne "NULL"} {
         incr index
       }
-      insert_buffer -buffer_cell $port_hold_buffer -net [[$iterm getNet] getName] \
+      insert_buffer -buffer_cell $cell -net [[$target_iterm getNet] getName] \
         -load_pins [list [get_full_name $target]] -location $location -buffer_name port_hold_$index \
         -net_name port_hold_${index}_net
     }
+    dict incr used "$stages x $cell"
     incr delayed
   }
-  set_dont_use [get_lib_cells */$port_hold_buffer]
-  puts "port hold: [dict size $found] register inputs under $port_hold_margin ps flat, $delayed delayed,\
- [llength $skipped] without setup for it"
+  foreach {cell least most allowed} $port_hold_options {
+    set_dont_use [get_lib_cells */$cell]
+  }
+  puts "port hold: [dict size $found] register inputs under $port_hold_margin ps flat, $delayed delayed\
+ ([join [lmap {k v} $used {format "%d with %s" $v $k}] {, }]), [llength $skipped] without setup for it"
 }
 
 # The late port registers and other late registers move again as well: on final-eco-3 the fix
