@@ -264,3 +264,48 @@ hold cells), SLVT 4.8%, cells 42,295 placed (logic 17,138, clock 648, hold
 4,064, repair 8,655, taps 11,790), idle ratio 5.7% (6.58 of 115 mW), scan
 shift PASS, flat timing FAIL (SS func setup -74.1 ps and hold -27.1 ps, FF
 func hold -32.8 ps, FF shift hold -16.5 ps; SS shift passes).
+
+final-eco-5
+-----------
+
+final-eco-3 resumed after its round 2 again, 6 threads, with the fourth round of
+commit 10c3dac, which reads the clock arrivals and taps before the leaf splits
+(their copies have no parasitics until routed), and the near-leaf rule of
+2e85b3d and the 3 ps flat port hold margin of d931525. Nine groups of port
+registers moved (84 registers, 40 to 73 ps behind the mean of 548 ps), one late
+register (``u_issue.issued[6]``, 671 ps) was given a tap at 519 ps, four leaves
+were split, and flat timing put 1,610 register inputs under 3 ps of hold (33 at
+SS, 1,627 at FF) behind an HB4xp67 each; 17 (``tile_ready`` into the output
+queue, down to -10.5 ps) had no pin with 110 ps of setup. 1,628 cells changed
+and 3,260 nets were rerouted (markers 1,919, 118, 102, 6, 0). Its extraction
+read setup -48.3 ps at SS and hold -48.6 ps at FF, and the closing round
+(34 cells, 93 nets) ended at setup -56.0 ps at SS (total -541.4 ps), hold
+-6.4 ps at FF, 0 router violations and 70.1% of the core, in about an hour.
+
+A timing session on the round's database and extraction (5_3_eco_resume.odb,
+before the closing round) read three causes:
+
+- ``u_issue.issued[6]`` was still clocked at 736.0 ps, behind the same slow
+  wire as in final-eco-4: its new tap buffer (``clock_fix_020142``) was driven
+  by the old one. ``insert_buffer`` ignores ``-net`` for a single load
+  (RSZ-0069) and puts the buffer on that load's own net; the leaf split
+  already reconnected its copies for this, the register moves did not. Every
+  setup miss of the closing round's result starts at ``issued[6]``
+  (``slot_number[11]`` -56.0 ps, the issue stage's paths into 11 more
+  ``slot_number`` and ``tile_index`` bits).
+- the moved groups came out no earlier: the new buffers' input wires (20 to
+  57 um from their taps) and their own delays on 8 to 16 sinks took 45 to
+  100 ps where the move counted 25. The six groups inside the bound (586 to
+  589 ps) ended at 576 to 639 ps, the three past it (600 to 621 ps) at 576 to
+  593 ps. Neighbours on one scan chain landed on different taps:
+  ``u_output_queue.tile_data[308]`` to ``[309]`` missed hold at FF by
+  43.8 ps, and ``[271]`` to ``[272]`` by 48.6 ps, before the closing round's
+  hold repair mended both.
+- the 17 register inputs without hold cells needed under 14 ps at FF each,
+  where one HB4xp67 costs about 110 to 130 ps of setup at SS.
+
+Commit 64b22cf answers each: the tap buffer moves to the tap's net for a single
+load too, only port registers more than 45 ps behind the mean move, and the
+flat port hold takes one or two HB1xp67 (about 12 ps at FF and 60 ps of setup
+at SS each, from the kit's tables) where they suffice, else HB4xp67. No
+sign-off run was made on final-eco-5.

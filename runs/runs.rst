@@ -819,6 +819,16 @@ Hold is at the same corner. A dash is a figure that the stage does not give.
      - 0
      - 70.0%
      - final_slice.rst
+   * - final-eco-5
+     - ``wacc`` (final)
+     - final-eco-3 resumed with commit 10c3dac's fourth round (1,628 cells, 3,260 nets) and a closing round (34 cells); flow report
+     - -56.0
+     - -541.4
+     - -6.4
+     - 0
+     - 0
+     - 70.1%
+     - final_slice.rst
    * - top-eco-12
      - ``wacc``
      - fix stage of commit f2937f8 on top-route-11, 8 threads: the same first round as top-eco-11 (2,102 cells), 57 nets rerouted after a pin without access, then 1,174 router markers from the fifth iteration on; stopped
