@@ -406,6 +406,11 @@ proc delay_port_hold_paths {} {
   foreach {cell least most allowed} $port_hold_options {
     unset_dont_use [get_lib_cells */$cell]
   }
+  # The hold cells stay off tile_ready's select tree, as hold repair does (protect_select_trees in
+  # flow/wacc_clock.tcl): on final-eco-6 two HB4xp67 at AOI21 inputs on place10559's net added 7 fF
+  # to it, its 69-load branch slowed by 32 ps at SS, and 50 tile_data registers missed setup by up
+  # to 23.4 ps on the round's extraction.
+  set protected [protect_select_trees]
   dict for {endpoint corners} $found {
     if {[string match u_slice_* $endpoint]} {
       lappend skipped $endpoint
@@ -428,12 +433,15 @@ proc delay_port_hold_paths {} {
     }
     set options [lsort -real -index 2 $options]
     # the register input where its own setup slack allows, else the last gate's inputs on the way
-    set candidates [list $pin]
+    set candidates {}
     set iterm [sta::sta_to_db_pin $pin]
+    if {![[$iterm getNet] isDoNotTouch]} {
+      lappend candidates $pin
+    }
     set driver [net_driver [$iterm getNet]]
     if {$driver ne "NULL" && ![[[$driver getInst] getMaster] isSequential]} {
       foreach input [[$driver getInst] getITerms] {
-        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL" && ![[$input getNet] isDoNotTouch]} {
           set input_pin [get_pins [iterm_pin $input]]
           if {[get_property $input_pin slack_min] < $port_hold_margin + 20.0} {
             lappend candidates $input_pin
@@ -472,6 +480,7 @@ proc delay_port_hold_paths {} {
     dict incr used "$stages x $cell"
     incr delayed
   }
+  release_select_trees $protected
   foreach {cell least most allowed} $port_hold_options {
     set_dont_use [get_lib_cells */$cell]
   }
