@@ -309,3 +309,32 @@ load too, only port registers more than 45 ps behind the mean move, and the
 flat port hold takes one or two HB1xp67 (about 12 ps at FF and 60 ps of setup
 at SS each, from the kit's tables) where they suffice, else HB4xp67. No
 sign-off run was made on final-eco-5.
+
+final-eco-6
+-----------
+
+final-eco-3 resumed after its round 2 once more, 8 threads, with commit
+64b22cf. Only the three port-register groups past 45 ps moved (24 registers,
+600 to 621 ps), ``u_issue.issued[6]`` moved onto its tap's own net, and the
+flat port hold put 1,598 of 1,603 register inputs under 3 ps behind 1,383
+single and 211 double HB1xp67 and 4 HB4xp67; 5 had no pin with setup for
+any option (``u_output_queue.tile_data[264]`` at -34.6 ps flat at FF,
+``slot_number[9]`` at -23.4 ps, ``tile_data[242]`` at -14.4 ps). 1,817 cells
+changed and 3,426 nets were rerouted (markers 1,952, 155, 94, 7, 7, 0). Its
+extraction read setup -40.7 ps at SS and hold -20.3 ps at FF; the closing
+round (66 cells, 131 nets, markers to 0) ended at setup -10.8 ps at SS (total
+-245.1 ps), hold -7.2 ps at FF, 70.1% of the core, in about an hour. The
+issue stage's paths no longer miss (``issued[6]`` now leads its tree).
+
+A timing session on the round's database and extraction read the new setup
+misses on ``tile_ready``'s select tree: two of the four HB4xp67 went to AOI21
+inputs on ``place10559``'s net, adding 7 fF to it, so that its 69-load branch
+(``place10558``) slowed from 98.3 to 130.4 ps at SS and 50 ``tile_data``
+registers and ``tile_valid`` missed setup by up to 40.9 ps. After the closing
+round the worst paths are still those (``tile_data[494]`` -10.8 ps), one APB
+path into ``slot_number[6]`` (-8.9 ps), and hold from ``tile_ready`` into
+``tile_data[266]`` and ``[265]`` (-7.2 ps at FF), whose hold repair keeps off
+the tree. Commit 84d6e1f keeps the flat port hold cells off the select tree
+too. The finishing stage and the flat timing check ran on it (SS func: setup
+-8.9 ps, hold -13.3 ps, both fail); the sign-off run and the other checks
+were stopped to leave memory for the next fix stage.

@@ -829,6 +829,16 @@ Hold is at the same corner. A dash is a figure that the stage does not give.
      - 0
      - 70.1%
      - final_slice.rst
+   * - final-eco-6
+     - ``wacc`` (final)
+     - final-eco-3 resumed with commit 64b22cf's fourth round (1,817 cells, 3,426 nets) and a closing round (66 cells); flow report
+     - -10.8
+     - -245.1
+     - -7.2
+     - 0
+     - 0
+     - 70.1%
+     - final_slice.rst
    * - top-eco-12
      - ``wacc``
      - fix stage of commit f2937f8 on top-route-11, 8 threads: the same first round as top-eco-11 (2,102 cells), 57 nets rerouted after a pin without access, then 1,174 router markers from the fifth iteration on; stopped
