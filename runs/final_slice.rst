@@ -338,3 +338,55 @@ the tree. Commit 84d6e1f keeps the flat port hold cells off the select tree
 too. The finishing stage and the flat timing check ran on it (SS func: setup
 -8.9 ps, hold -13.3 ps, both fail); the sign-off run and the other checks
 were stopped to leave memory for the next fix stage.
+
+final-eco-7 and final-top-signoff-3
+-----------------------------------
+
+final-eco-3 resumed after its round 2 with commit 84d6e1f, 7 threads, in a
+copy of the run's folder, and this time with final-eco-3's own last
+extraction as the round's flat parasitics (final-eco-5 and final-eco-6 had
+read final-eco-4's there, left in the folder by the resume). The same three
+port-register groups and ``issued[6]`` moved; the flat port hold delayed 1,562
+of 1,572 inputs (1,382 single and 179 double HB1xp67, one HB4xp67), none on
+``tile_ready``'s select tree. 1,749 cells changed and 3,324 nets were
+rerouted (markers 1,547, 135, 104, 4, 0). Its extraction read setup -38.4 ps
+at SS (``tile_valid`` behind two HB4xp67 of final-eco-3's rounds) and hold
+-27.1 ps at FF (scan inputs of ``u_merge.tile_data``); the closing round (51
+cells, 106 nets, markers to 0) ended at setup -5.2 ps at SS (total -10.1 ps)
+and hold -12.8 ps at FF, 0 router violations, 70.1% of the core.
+
+Its sign-off run (final-top-signoff-3, ``--record`` in the run's folder, 4
+cores, beside the project's checks) ended SIGNOFF FAIL with 28 checks passed
+and only slack failed:
+
+- setup -5.2 ps at SS on 2 endpoints (``u_issue.issued[1]`` into
+  ``u_output_queue.slot_number[6]``), hold -13.1 ps at FF on 6 endpoints
+  (``tile_ready`` into ``u_output_queue.tile_data[261]`` to ``[266]``), in
+  both modes; TT hold +1.3 ps, SS hold +20.8 ps;
+- clocks pass: port skew 49.9 ps (against 50), clock slew 37.6 ps; IR drop
+  0.92% (6.44 mV) at 256.6 mW with each slice at its own run's 53.12 mW; DRC,
+  LVS, routing, electrical, equivalence, gate-level runs, levels and goals
+  pass.
+
+The project's own checks on it: flat timing FAIL (SS func setup -5.2 ps,
+hold -17.1 ps; FF func hold -34.4 ps; FF shift hold -18.2 ps; SS shift
+passes), floorplan FAIL (0.701 of the core against 0.70), SLVT 4.8% (8,299
+of 174,493), cells 42,711 placed (logic 17,138, clock 640, hold 4,047, repair
+9,096, taps 11,790), idle ratio 5.8% (6.58 of 114 mW), scan shift PASS. Its
+record rows were not committed.
+
+What limits the last misses, as read on the finished database:
+
+- ``tile_data[266]``'s hold path runs ``tile_ready``, its input buffer, the
+  select tree's ``place10559`` and an AOI21 to the register, 85.9 ps at FF.
+  The register's leaf (``clkbuf_leaf_42_clock_head_merge_net14551``, at the
+  end of a 64.5 fF net) clocks it 85.6 ps after the port reference register
+  at FF but 46.3 ps before it at SS, so hold binds at FF while setup at that
+  input is +55.8 ps at SS. One HB1xp67 there would take 31 to 55 ps at SS
+  (the 499 port hold HB1xp67 of this round read 30.6 to 55.1 ps, median
+  40.5 ps), more than the setup the register has: the fix is that leaf's
+  delay at FF, not another hold cell.
+- utilization: the floorplan already holds 0.685 of the core (the base
+  0.684), so cells added after it have 1.5% of the core; the final top's
+  repair buffers (9,096 against the base's 7,975) and hold cells (4,047
+  against 3,732) take 0.016.

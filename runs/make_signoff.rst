@@ -4,7 +4,8 @@ Sign-off from a clean checkout
 ``make signoff`` builds every level to GDS, runs ``signoff run`` on the slice
 and then on the top, and runs the project's own checks, in a fresh clone with
 an empty build folder. build/signoff/summary.txt lists each step with its time.
-make-signoff-3 ran it to its end in 5 hours 19 minutes.
+make-signoff-3 ran it to its end in 5 hours 19 minutes; make-signoff-4, on the
+current scripts, failed in the top's fix stage after 4 hours 46 minutes.
 
 make-signoff-1 (commit 62ffde6)
 -------------------------------
@@ -83,8 +84,45 @@ port and hold at FF inside the slices' result path to the merge::
 The whole run took 5 hours 19 minutes on a shared machine. The four failed
 steps are the top's sign-off, flat timing and the two floorplan checks.
 
+make-signoff-4 (commit b74a2f7)
+-------------------------------
+
+A fresh clone with an empty build folder ran ``make signoff THREADS=4
+ROUTE_THREADS=8``, started at the beginning of a session, while fix stages of
+the final revision's top ran in other folders (6 to 8 threads). The slice was
+built, finished and signed off inside the build step::
+
+   signoff-wacc_slice              401 s  exit 0   SIGNOFF PASS wacc_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The stage times from build/LEVEL/runtimes.txt, in seconds: slice global
+routing 747, detailed routing 871, fix stage 2,307, finishing 197; top
+placement 189 (beside the slice's routing), clock tree 243, global routing
+2,523, detailed routing 2,674. The top's fix stage ran rounds 0 to 2 (453,
+387 and 2 cells changed; round 1 stopped once on a pin without access and ran
+again) and its round 3 (the flat port hold: 1,139 register inputs, 1,157
+cells, 2,318 nets), whose detailed routing ended on a crash of the router in
+pin access (signal 11 in ``drt::FlexGCWorker::Impl::initDesign`` under
+``drt::FlexPA::genPatternsGC``). flow/eco_attempts.sh starts an attempt again
+only after a pin without access, so the build step failed, and every step
+that reads the top's finished database failed after it::
+
+   build                         17167 s  exit 2   make[1]: *** [Makefile:179: build/wacc/5_3_eco.odb] Error 1
+   signoff-wacc                    267 s  exit 1   SIGNOFF FAIL wacc (not signed off): 6 passed; failed: gatesim, equiv, rtl, structure, crossings, placement, macros, grid, routing, antenna, power, ir, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions, levels, goals, record; not applicable: frozen, rebuilt, faults
+   total                         17434 s  9 of 14 steps failed
+
+The slice's checks that ran passed (scan shift, floorplan, four-state of the
+RTL and of both netlists). Nothing of the top is measured by this run. Its
+time shows the other miss: the build step had taken 4 hours 46 minutes when
+the top's fourth round crashed, before that round's routing, the closing
+round, the finishing stage and the top's sign-off (about 30 minutes), so
+``make signoff`` on these scripts does not end within 5 hours even on a
+clean pass. The top's global and detailed routing (87 minutes) and the fix
+stage's four rounds are most of it.
+
 Still open
 ----------
 
-A run of ``make signoff`` with the current scripts, whose top has the new pin
-order and fix stage.
+A ``make signoff`` on the current scripts that ends, and ends within 5 hours.
+Whether the router's crash repeats is not known: the fix stage was started
+again after its saved round 2 in make-signoff-4's folder at the end of the
+session that ran it, and its result is not part of this record.

@@ -389,6 +389,16 @@ Hold is at the same corner. A dash is a figure that the stage does not give.
      - drc and lvs pass at both levels
      - 70.3% (top)
      - make_signoff.rst
+   * - make-signoff-4
+     - both
+     - ``make signoff`` from a clean checkout at commit b74a2f7; slice SIGNOFF PASS (29 checks); the top's fix stage crashed in round 3's detailed routing (signal 11 in pin access) after 4 h 46 min
+     - - (top)
+     - - (top)
+     - - (top)
+     - 0 (slice)
+     - slice drc and lvs pass
+     - -
+     - make_signoff.rst
    * - top-eco-4
      - ``wacc``
      - fix stage on top-route-3 with the budgets read after the extraction; 3,302 hold buffers, 34,515 nets rerouted; stopped in detailed routing at 3,305 violations after six passes
@@ -835,6 +845,16 @@ Hold is at the same corner. A dash is a figure that the stage does not give.
      - -10.8
      - -245.1
      - -7.2
+     - 0
+     - 0
+     - 70.1%
+     - final_slice.rst
+   * - final-eco-7
+     - ``wacc`` (final)
+     - final-eco-3 resumed with commit 84d6e1f's fourth round (1,749 cells, 3,324 nets) and a closing round (51 cells); then finish, GDS and final-top-signoff-3 (SIGNOFF FAIL, 28 passed, slack failed)
+     - -5.2 (sign-off)
+     - -10.1
+     - -13.1
      - 0
      - 0
      - 70.1%

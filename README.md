@@ -46,7 +46,7 @@ the select tree, and the configuration registers moved*, from "Tracing
 top-signoff-16's misses" to "top-signoff-20"). The same round with a 1 ps
 margin (top-eco-19, commit 2e85b3d) also signed off (top-signoff-19) but
 missed flat hold by 0.3 ps at FF. The figures on this page come from runs of
-the scripts up to commit d931525, named in each row.
+the scripts up to commit 84d6e1f, named in each row.
 
 These figures come from runs, not from one clean `make signoff`: the top's
 fix stage was resumed from a saved round, and the resizer is not deterministic
@@ -54,14 +54,26 @@ here (final-eco-3 repaired 148 and 132 cells in two attempts on the same
 database), so a rebuild from the committed scripts need not repeat them.
 
 The final revision's slice is signed off (final-signoff-4: SIGNOFF PASS, 28
-checks). Its top is not: after two fix stages (final-eco-3 and final-eco-4)
-its flow report reads setup -74.1 ps at SS and hold -11.4 ps at FF, both on
-the output queue's registers, where `tile_ready`'s budgets and the issue
-stage's paths meet (*Final revision: the slice's first layouts*, final-eco-3
-and final-eco-4).
+checks). Its top is not. Five fix stages have run on its routed database
+(final-eco-3 to final-eco-7, the last four resumed after final-eco-3's second
+round). The latest, final-eco-7 at commit 84d6e1f, went through finishing
+and sign-off: final-top-signoff-3 ended SIGNOFF FAIL with 28 checks passed
+and only slack failed, setup -5.2 ps at SS on 2 endpoints (`u_issue.issued[1]`
+into `u_output_queue.slot_number[6]`) and hold -13.1 ps at FF on 6
+(`tile_ready` into `u_output_queue.tile_data[261]` to `[266]`, whose leaf
+clocks them 85.6 ps after the port reference at FF but 46.3 ps before it at
+SS); port skew 49.9 ps, clock slew 37.6 ps and IR drop 0.92% pass. The
+project's floorplan check reads 0.701 of the core against the flow's 0.70,
+and flat timing fails (FF func hold -34.4 ps) (*Final revision: the slice's
+first layouts*, final-eco-5 to "final-eco-7 and final-top-signoff-3").
 
-`make signoff` last ran from a clean checkout at commit 94d5e8c
-(make-signoff-3); it has not run on the current scripts. CI passed at commits
+`make signoff` ran from a clean checkout at b74a2f7 (make-signoff-4): the
+slice signed off (SIGNOFF PASS, 29 checks), and the top's fix stage crashed
+in its fourth round's detailed routing (signal 11 in the router's pin access)
+after 4 hours 46 minutes, so nothing of the top was measured and the run does
+not fit in 5 hours (*Sign-off from a clean checkout*, make-signoff-4). The
+last `make signoff` that ran to its end is make-signoff-3 at 94d5e8c.
+CI passed at commits
 2cbe1bd (19 min 31 s), 690e87e (14 min 24 s), 478a558 (17 min 20 s, both
 revisions' bench, coverage and mutants), 2943ff8 (16 min 36 s), 45be8cd
 (15 min 32 s), e4c5504 (19 min 31 s, with two layout runs on the machine), 6f41cb1
@@ -70,7 +82,8 @@ with the top's fix stage and the final top's routing on the machine) and
 686be22 (23 min 28 s, with a fix-stage trial on the machine), 6437060 (36 min
 22 s, with two fix stages on the machine), 2e85b3d (19 min 37 s, with two
 fix stages on the machine) and c03c9ad (19 min 30 s, with a sign-off run and
-a fix stage on the machine) and 45e0b20 (16 min 02 s); the commits after 45e0b20 change only records.
+a fix stage on the machine), 45e0b20 (16 min 02 s) and 32f32ea (21 min 47 s,
+with the final top's sign-off run and a `make signoff` on the machine); the commits after 32f32ea change only records.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -122,28 +135,26 @@ rows written to runs/signoff.csv).
 
 Open:
 
-- one clean `make signoff` of the base revision on the current scripts: the
-  top's signed-off database comes from a fix stage resumed from a saved round,
-  and `make signoff` last ran from a clean checkout at 94d5e8c, so its time
-  against the 5-hour aim is not measured on the current scripts;
+- one clean `make signoff` of the base revision on the current scripts:
+  the top's signed-off database comes from a fix stage resumed from a saved
+  round; make-signoff-4 (b74a2f7) crashed in the top's fix stage (a router
+  crash, which flow/eco_attempts.sh does not start again) after 4 hours
+  46 minutes, over the 5-hour aim before the top was finished;
 - the slice's own insertion delay (299.7 ps at SS) and the balanced trunk that
   the review asked for: three trials of the tree builder's settings did not
   lower it (*Slice clock tree and its insertion delay*);
 - the top's fix stage changed 170 cells in its first three rounds and 1,046
   in the fourth (1,042 of them flat port hold cells, top-eco-20), each round
   under the 1,500 cells an incremental round should change; this is a record,
-  not a miss;
-- the final revision's top: after final-eco-3 and final-eco-4 its flow
-  report reads setup -74.1 ps at SS (`u_issue.issued[6]` into
-  `u_output_queue.slot_number[9]`) and hold -11.4 ps at FF (`tile_ready`
-  into the output registers, whose hold repair keeps off the select tree).
-  final-eco-3's sign-off run (final-top-signoff-1) ended SIGNOFF FAIL with 26
-  checks passed (setup -32.9 ps, hold -15.4 ps, port skew 73.8 ps), and
-  final-eco-4's (final-top-signoff-2) with 27 (setup -74.1 ps, hold
-  -12.9 ps, port skew 92.7 ps, clock slew 109.8 ps at TT), with the project's
-  floorplan check at 0.701 of the core against 0.70. The
-  comparison of the two revisions' layouts, the final revision's `make
-  signoff` and release 1.0 wait on it.
+  not a miss. The final top's fourth round changed 1,749 cells
+  (final-eco-7), over that figure, nearly all of them flat port hold cells;
+- the final revision's top: final-top-signoff-3 (on final-eco-7) fails
+  only slack: setup -5.2 ps at SS on two issue-stage paths into
+  `slot_number`, and hold -13.1 ps at FF on `tile_ready`'s paths into six
+  output registers, whose clock leaf is late at FF and early at SS; the project's floorplan check reads 0.701 of the core against 0.70
+  (the floorplan alone holds 0.685), and flat timing fails (FF func hold
+  -34.4 ps). The comparison of the two revisions' layouts, the final
+  revision's `make signoff` and release 1.0 wait on it.
 
 The base revision is signed off at both levels by `signoff`, and the
 project's own checks pass on its finished databases; the design as a whole is
