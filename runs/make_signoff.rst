@@ -123,6 +123,10 @@ Still open
 ----------
 
 A ``make signoff`` on the current scripts that ends, and ends within 5 hours.
-Whether the router's crash repeats is not known: the fix stage was started
-again after its saved round 2 in make-signoff-4's folder at the end of the
-session that ran it, and its result is not part of this record.
+The router's crash did not repeat at once: the fix stage, started again after
+its saved round 2 in make-signoff-4's folder, got through round 3's pin access
+and into detailed routing (its round 3 delayed 1,277 register inputs where the
+crashed attempt had 1,139, the resizer's nondeterminism again). Its end is
+not part of this record. flow/eco_attempts.sh now starts an attempt that the
+tool ends by a signal again after the last finished round, as it does after
+a pin without access; no `make signoff` has run with that yet.
