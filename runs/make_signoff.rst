@@ -129,4 +129,4 @@ and into detailed routing (its round 3 delayed 1,277 register inputs where the
 crashed attempt had 1,139, the resizer's nondeterminism again). Its end is
 not part of this record. flow/eco_attempts.sh now starts an attempt that the
 tool ends by a signal again after the last finished round, as it does after
-a pin without access; no `make signoff` has run with that yet.
+a pin without access; no ``make signoff`` has run with that yet.

@@ -138,7 +138,8 @@ Open:
 - one clean `make signoff` of the base revision on the current scripts:
   the top's signed-off database comes from a fix stage resumed from a saved
   round; make-signoff-4 (b74a2f7) crashed in the top's fix stage (a router
-  crash, which flow/eco_attempts.sh did not start again then) after 4 hours
+  crash, which flow/eco_attempts.sh did not start again then; since 868785f
+  it does) after 4 hours
   46 minutes, over the 5-hour aim before the top was finished;
 - the slice's own insertion delay (299.7 ps at SS) and the balanced trunk that
   the review asked for: three trials of the tree builder's settings did not
