@@ -126,7 +126,10 @@ A ``make signoff`` on the current scripts that ends, and ends within 5 hours.
 The router's crash did not repeat at once: the fix stage, started again after
 its saved round 2 in make-signoff-4's folder, got through round 3's pin access
 and into detailed routing (its round 3 delayed 1,277 register inputs where the
-crashed attempt had 1,139, the resizer's nondeterminism again). Its end is
-not part of this record. flow/eco_attempts.sh now starts an attempt that the
+crashed attempt had 1,139, the resizer's nondeterminism again) and routed it
+to 0 violations. That round's extraction read setup -33.0 ps at SS and hold
+-30.3 ps at FF; the closing round (17 cells, 40 nets) then stopped in
+incremental global routing on congestion (GRT-0116), which no attempt starts
+again, so the resumed stage ended without a database either. flow/eco_attempts.sh now starts an attempt that the
 tool ends by a signal again after the last finished round, as it does after
 a pin without access; no ``make signoff`` has run with that yet.

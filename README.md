@@ -82,8 +82,9 @@ with the top's fix stage and the final top's routing on the machine) and
 686be22 (23 min 28 s, with a fix-stage trial on the machine), 6437060 (36 min
 22 s, with two fix stages on the machine), 2e85b3d (19 min 37 s, with two
 fix stages on the machine) and c03c9ad (19 min 30 s, with a sign-off run and
-a fix stage on the machine), 45e0b20 (16 min 02 s) and 32f32ea (21 min 47 s,
-with the final top's sign-off run and a `make signoff` on the machine); the commits after 32f32ea change only records.
+a fix stage on the machine), 45e0b20 (16 min 02 s), 32f32ea (21 min 47 s,
+with the final top's sign-off run and a `make signoff` on the machine), 69fae91
+(22 min 42 s) and 9d5cc20 (21 min 35 s); the commits after 9d5cc20 change only records.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -140,7 +141,10 @@ Open:
   round; make-signoff-4 (b74a2f7) crashed in the top's fix stage (a router
   crash, which flow/eco_attempts.sh did not start again then; since 868785f
   it does) after 4 hours
-  46 minutes, over the 5-hour aim before the top was finished;
+  46 minutes, over the 5-hour aim before the top was finished; resumed after
+  its round 2, that stage got through round 3 (setup -33.0 ps, hold
+  -30.3 ps on its extraction) and stopped in the closing round's global
+  routing on congestion (GRT-0116);
 - the slice's own insertion delay (299.7 ps at SS) and the balanced trunk that
   the review asked for: three trials of the tree builder's settings did not
   lower it (*Slice clock tree and its insertion delay*);
