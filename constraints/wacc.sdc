@@ -15,6 +15,11 @@ set_clock_uncertainty -hold 8 [all_clocks]
 if {$mode eq "shift"} {
   set_case_analysis 1 [get_ports scan_en]
   set_case_analysis 1 [get_ports test_mode]
+  # scan_en is also the test enable (SE) of every clock gate, which it opens in silicon. OpenSTA
+  # passes no rising clock edge through an ICG whose SE is held at 1, which would leave every
+  # register and macro behind a gate without a clock. The gates' own SE pins are held at 0 for
+  # timing, so each gate passes the clock as it does in func mode, while the scan flops shift.
+  set_case_analysis 0 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ ICG*" *] -filter "lib_pin_name == SE"]
 } else {
   # Functional operation ties both test controls low. They fan out to every scan flop, gate and
   # slice across 590 um, which no 1 GHz budget covers and no functional path needs.

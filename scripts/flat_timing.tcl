@@ -122,13 +122,7 @@ set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 
-# OpenSTA passes no clock edge through an ICG whose test enable is held at 1, which would leave
-# every gated register untimed in shift mode. The gates' own test enables are therefore held at
-# 0, so the gates pass the clock as in func mode, while the scan flops still shift.
 set gates [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*" *]
-if {$mode eq "shift" && [llength $gates]} {
-  set_case_analysis 0 [get_pins -of_objects $gates -filter "lib_pin_name == SE"]
-}
 puts "clock gates: [llength $gates]"
 
 # A net counts when a leaf pin or an output port loads it: extraction leaves out nets that end
