@@ -42,15 +42,21 @@ endef
 .PHONY: check-slvt-wacc_slice check-slvt check-slvt-cases
 .PHONY: check-compare-views check-compare-views-cases check-compare-revisions check-cells
 .PHONY: check-idle-ratio check-idle-ratio-cases
-.PHONY: check-flat-timing check-flat-timing-cases
+.PHONY: check-flat-timing check-flat-timing-cases check-clock-reach check-clock-reach-cases
 .PHONY: check-tile-streams check-column-bias check-tile-streams-cases check-column-bias-cases
 
 checks: check-floorplan-wacc_slice check-floorplan-wacc check-four-state check-four-state-netlist \
 	check-scan-shift check-slvt check-compare-views check-idle-ratio check-flat-timing check-tile-streams \
-	check-column-bias
-check-cases: check-floorplan-cases check-four-state-cases check-scan-shift-cases check-slvt-cases \
+	check-column-bias check-clock-reach
+check-cases: check-floorplan-cases check-clock-reach-cases check-four-state-cases check-scan-shift-cases check-slvt-cases \
 	check-compare-views-cases check-idle-ratio-cases check-flat-timing-cases check-column-bias-cases \
 	check-tile-streams-cases
+
+# Clock reach reads the finished netlists, or the synthesized ones (CLOCK_REACH_SOURCE=synth) in CI.
+CLOCK_REACH_SOURCE ?= final
+CLOCK_REACH_MODES := func shift
+clock_reach_netlist = $(if $(filter synth,$(CLOCK_REACH_SOURCE)),$(BUILD_ROOT)/$(1)/1_synth.v,$(CHECK_DIR)/netlists/$(1).v)
+CLOCK_REACH_SLICE_LIB := $(SLICE_VIEW_DIR)/wacc_slice_slow.lib
 
 # databases written out as netlists, without physical-only cells
 $(CHECK_DIR)/netlists/%.v: $(BUILD_ROOT)/%/$(CHECK_FINAL)
@@ -222,3 +228,25 @@ check-flat-timing-cases: $(BUILD_ROOT)/wacc/1_synth.v $(CHECK_DIR)/flat_case/wac
 	  SLICE_NETLIST=$(CHECK_DIR)/flat_case/wacc_slice.v SLICE_SPEF=$(CHECK_DIR)/flat_timing_wrong_spef.spef \
 	  TOP_SPEF=$(CHECK_DIR)/flat_timing_wrong_spef.spef $(CHECK_STA) scripts/flat_timing.tcl,\
 	  "^flat_timing: FAIL .top: over [0-9]+ loaded nets without parasitics" "^flat_timing SS func: FAIL")
+
+# both edges of a clock at every register and macro clock pin of each level, in each mode
+check-clock-reach: $(call clock_reach_netlist,wacc_slice) $(call clock_reach_netlist,wacc) $(CLOCK_REACH_SLICE_LIB)
+	@mkdir -p $(CHECK_DIR)
+	@failed=0; \
+	for level in wacc_slice wacc; do \
+	  netlist=$(BUILD_ROOT)/$$level/1_synth.v; \
+	  [ "$(CLOCK_REACH_SOURCE)" = synth ] || netlist=$(CHECK_DIR)/netlists/$$level.v; \
+	  for mode in $(CLOCK_REACH_MODES); do \
+	    log=$(CHECK_DIR)/clock_reach_$${level}_$$mode.log; \
+	    LEVEL=$$level MODE=$$mode NETLIST=$$netlist SLICE_LIB=$(CLOCK_REACH_SLICE_LIB) \
+	      $(CHECK_STA) scripts/clock_reach.tcl > $$log 2>&1 || failed=1; \
+	    grep -E "^(note|no clock: [0-9]|clock_reach)" $$log; \
+	    grep -q "^clock_reach $$level $$mode: " $$log || { echo "clock_reach $$level $$mode: FAIL (no verdict in $$log)"; failed=1; }; \
+	  done; \
+	done; \
+	exit $$failed
+
+check-clock-reach-cases: $(BUILD_ROOT)/wacc/1_synth.v $(CLOCK_REACH_SLICE_LIB)
+	$(call expect_fail,clock_reach_gate_closed,LEVEL=wacc MODE=shift NETLIST=$(BUILD_ROOT)/wacc/1_synth.v \
+	  SLICE_LIB=$(CLOCK_REACH_SLICE_LIB) CASE_TCL=$(CHECK_CASES)/clock_reach_gate_closed.tcl \
+	  $(CHECK_STA) scripts/clock_reach.tcl,"^no clock: 4 pins of wacc_slice" "^clock_reach wacc shift: FAIL")

@@ -29,6 +29,8 @@ ci-early: $(BUILD_ROOT)/wacc_slice/3_1_place_gp.odb $(BUILD_ROOT)/wacc/1_synth.v
 	$(SIGNOFF_RUN) signoff/wacc_slice.toml --early $(BUILD_ROOT)/wacc_slice/3_1_place_gp.odb -j $(SIGNOFF_JOBS) --out $(CI_DIR)/wacc_slice-early
 	$(SIGNOFF_RUN) signoff/wacc.toml --early $(BUILD_ROOT)/wacc/1_synth.v -j $(SIGNOFF_JOBS) --out $(CI_DIR)/wacc-early
 
-# floorplan and scan targets of the legalized slice, the four-state run, and each check failing on its bad input
+# floorplan and scan targets of the legalized slice, the four-state run, clock reach of the synthesized
+# levels, and each check failing on its bad input
 ci-checks: $(BUILD_ROOT)/wacc_slice/3_3_place_dp.odb
-	$(MAKE) check-floorplan-wacc_slice check-four-state check-cases CHECK_PLACED=3_3_place_dp.odb
+	$(MAKE) check-floorplan-wacc_slice check-four-state check-clock-reach check-cases CHECK_PLACED=3_3_place_dp.odb \
+	  CLOCK_REACH_SOURCE=synth

@@ -75,6 +75,7 @@ signoff-checks:
 	$(call signoff_step,activity,$(SIGNOFF_MAKE) activity)
 	$(call signoff_step,check-idle-ratio,$(SIGNOFF_MAKE) check-idle-ratio)
 	$(call signoff_step,check-flat-timing,$(SIGNOFF_MAKE) check-flat-timing)
+	$(call signoff_step,check-clock-reach,$(SIGNOFF_MAKE) check-clock-reach)
 	$(call signoff_step,check-cells,$(SIGNOFF_MAKE) check-cells)
 ifeq ($(REVISION),final)
 	$(call signoff_step,check-compare-revisions,$(SIGNOFF_MAKE) check-compare-revisions)
