@@ -237,6 +237,12 @@ exceptions are listed here.
    * - ``scan_en`` and ``test_mode`` held at 1
      - ``shift``
      - Shift mode opens every clock gate and holds every SRAM enable low.
+   * - test enable (``SE``) of the five clock gates held at 0
+     - ``shift``
+     - ``scan_en`` opens each gate through its test enable. The timer passes
+       no rising clock edge through an ICG whose test enable is 1, so every
+       register and macro behind a gate would go untimed. Held at 0, each gate
+       passes the clock as it does in ``func``, while the scan flops shift.
    * - no setup check from ``scan_in`` or to ``scan_out``
      - ``func``
      - Scan data moves only in shift mode, which times it at 10 ns. The hold
@@ -279,8 +285,8 @@ enable low, so shifting never writes a macro. In functional use both must be 0.
 
 Every flop except the synchronizer stages is on a chain. The longest chain
 takes about 13.4 us to load at 100 MHz. A shift simulation through every chain
-of the final netlists (``make check-scan-shift``), run beside top-signoff-7 on
-top-eco-7 and slice-7c, found 0 of 200 bits wrong in each of the 21 chains.
+of the final netlists (``make check-scan-shift``), run beside top-signoff-20 on
+top-eco-20 and slice-7c, found 0 of 200 bits wrong in each of the 21 chains.
 
 Power
 -----
@@ -314,9 +320,9 @@ and the top's run carries the four slices' full-load current.
    * - ``wacc``
      - M7 straps
      - 1.5%
-     - 1.21% (8.5 mV)
-     - 351.4 mW, the four slices included
-     - top-signoff-7
+     - 1.38% (9.67 mV)
+     - 348.8 mW, the four slices included
+     - top-signoff-20
 
 The SRAM macros enter these figures at the fixed powers above, not from models
 of their own, so the figures are estimates.
@@ -456,8 +462,7 @@ Revisions
 ---------
 
 The block has two RTL revisions, and each is handed over with views of its
-own. ``REVISION`` chooses the revision for the flow and the hand-off alike. The
-final revision is planned and not yet built.
+own. ``REVISION`` chooses the revision for the flow and the hand-off alike.
 
 .. list-table::
    :header-rows: 1
@@ -476,7 +481,7 @@ final revision is planned and not yet built.
      - sixteen signed 16-bit biases for each slice
    * - slice cells, synthesized
      - 21,703
-     - about 23,400
+     - 25,163 (first synthesis)
    * - partition utilization
      - 50%
      - at most 54%, in the base outline
@@ -506,11 +511,49 @@ VIEWS_FINAL=build/final/handoff/final/wacc/wacc.lef``.
 Sign-off status
 ---------------
 
-The slice is signed off (slice-7c, SIGNOFF PASS with 28 checks). The top is
-not. Its last sign-off run, top-signoff-7b, ended SIGNOFF OPEN with 27 checks
-passed. Setup at SS missed by 46.3 ps on 202 endpoints from ``tile_ready``
-into the output queue, port skew reached 92.5 ps at SS against 50 ps, and 21
-signal pins were over the slew limit at SS. Flat timing of the block on the
-same databases gave -38.3 ps of setup slack at SS and -1.8 ps of hold slack at
-FF. These misses stand in the sign-off pending list with their causes, and
-views built from the current layouts carry them.
+Both revisions' slices are signed off. Neither revision's top is signed off
+under the current ``shift`` constraints. The base top passed every check in
+top-signoff-20, but that run's ``shift`` mode held the clock gates' test
+enables at 1, so no register or macro behind a gate was timed in ``shift``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Level
+     - Layout
+     - Sign-off run
+     - Result
+   * - ``base``
+     - ``wacc_slice``
+     - slice-7c
+     - slice-signoff-8
+     - SIGNOFF PASS, 28 checks
+   * - ``base``
+     - ``wacc``
+     - top-eco-20
+     - top-signoff-20
+     - SIGNOFF PASS, 29 checks, ``shift`` timed in part
+   * - ``final``
+     - ``wacc_slice``
+     - final-slice-4
+     - final-signoff-4
+     - SIGNOFF PASS, 28 checks
+   * - ``final``
+     - ``wacc``
+     - final-eco-7
+     - final-top-signoff-3
+     - SIGNOFF FAIL, 28 checks passed
+
+In top-signoff-20 the base top has a setup slack of +15.2 ps at SS and a hold
+slack of +1.6 ps at FF, with a port skew of 34.1 ps and a clock slew of
+39.5 ps. Flat timing of the block on top-eco-20 and slice-7c passes at SS and
+FF in both modes, with a worst hold slack of +1.6 ps at FF (top-eco-20). The
+top's database comes from a fix stage resumed from a saved round, not from one
+clean ``make signoff``.
+
+In final-top-signoff-3 only slack fails. Setup misses by 5.2 ps at SS on 2
+endpoints into the output queue's slot number, and hold by 13.1 ps at FF on 6
+endpoints from ``tile_ready`` into the output queue. Flat timing of that
+layout fails with a hold slack of -34.4 ps at FF. Views built from the final
+revision's current layouts carry these misses.

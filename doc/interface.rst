@@ -237,10 +237,11 @@ Product stream
 --------------
 
 A beat is transferred at a rising ``clk`` edge at which ``prod_valid`` and
-``prod_ready`` are both high. ``prod_ready`` is high when at least one of the
-two skid entries will be free at the next edge, and it does not depend on
-``prod_valid`` within the cycle. The block reads ``prod_data`` and the tag only
-at a transfer, so the producer may change or withdraw an offered beat at will.
+``prod_ready`` are both high. ``prod_ready`` is high in a cycle exactly when at
+least one skid entry is free at its start, so it is low while both are full,
+even in a cycle in which the head leaves. It does not depend on ``prod_valid``
+within the cycle. The block reads ``prod_data`` and the tag only at a transfer,
+so the producer may change or withdraw an offered beat at will.
 
 A slot is one tile position, the same in all four slices. Each slice works on
 its own output channel of the slot (channel s mod 16 of its quarter). A pass
@@ -294,8 +295,10 @@ A tile is transferred at a rising ``clk`` edge at which ``tile_valid`` and
 ``tile_data`` and ``tile_group_end`` stay unchanged until the tile is taken,
 except on a core reset. The block offers at most one tile per cycle.
 
-While ``tile_ready`` stays high the block sends a tile in every cycle in which
-it holds one. Each completed final or single pass gives four tiles, slices 0 to
+While ``tile_ready`` stays high, the block sends one tile per cycle for as
+long as tiles wait in the tile buffer or the output queue. A slot's first tile
+is offered in cycle i+11 (*Winograd output accumulator specification*, section
+Pipeline). Each completed final or single pass gives four tiles, slices 0 to
 3 in that order. Slots leave in the order in which their row pair 2 beats were
 issued, which is the order in which the producer sent them. ``tile_group_end``
 is high on the fourth tile of every ``GROUP_SLOTS``-th completed slot, counted
@@ -408,9 +411,15 @@ both ways, and keeps ``apb_pready`` low until the answer returns. The access is
 passed on in its first access cycle, once the acknowledge of the previous
 access has fallen. That has happened by then even when accesses follow each
 other at once, so every access normally ends after four wait states, or five
-when a synchronizer stage goes metastable. An access ends with at most 16 wait
-states when both resets have been high at the six ``pclk`` edges before its
-first access cycle and stay high until it ends.
+when a synchronizer stage goes metastable. The ``clk`` side serves a request
+within five ``clk`` cycles after the ``pclk`` edge at which the bridge passes
+it on. An access ends with at most 16 wait states when both resets have been
+high at the six ``pclk`` edges before its first access cycle and stay high
+until it ends.
+
+The wait-state counts and the reset lengths are given for ``clk`` at 1.0 GHz
+and ``pclk`` at 100 MHz, in any phase. Other frequencies are outside this
+specification. ``pclk`` may stop between accesses while both resets are high.
 
 .. list-table::
    :header-rows: 1
@@ -460,8 +469,9 @@ Where requests meet
      - Outcome
    * - A beat reads a word that a beat issued one or two cycles earlier
        writes (same slot and row pair)
-     - The beat is held until the write has landed (issue rule 2) and reads
-       the new sum. The tiles are as if every beat were handled alone.
+     - Held until the write has landed (issue rule 2). Only a sequence error
+       brings two such beats this close, so the slot's tiles are undefined
+       (Sequence errors).
    * - A reading beat on the bank written by the beat issued three cycles
        earlier
      - The beat is held one cycle (issue rule 1). No macro sees a read and a
@@ -486,7 +496,8 @@ Where requests meet
        open
      - PSLVERR, nothing changes. A sequence left open by a producer that
        stops mid-slot refuses configuration writes until the slot's row pair
-       2 arrives, a row pair 0 aborts it, or the core is reset.
+       2 arrives, a sequence error aborts it (Sequence errors), or the core
+       is reset.
    * - Configuration write accepted in the cycle in which a beat is captured
        into the empty skid
      - The write takes effect first. The beat is issued afterwards.
@@ -590,8 +601,9 @@ first edge at which the reset input has its new level.
      - No sequence is open, so a first beat other than a row pair 0 is
        discarded.
      - ``tile_valid`` stays low until the first new tile.
-     - An access whose first access cycle comes within three ``pclk`` edges
-       after ``rst_n`` rises ends either at once with PSLVERR or normally.
+     - An access whose first access cycle ends at one of the first three
+       ``pclk`` edges after ``rst_n`` rises ends either at once with PSLVERR
+       or normally.
        A later access is served normally.
    * - ``presetn`` alone
      - Not affected.

@@ -404,8 +404,10 @@ Credits count tile-buffer space not yet reserved. They reset to 128, drop by
 four when a last beat of row pair 0 issues, rise by four when a reserved
 sequence is aborted, and rise by one for each tile read out of the buffer.
 Because the reservation is made on row pair 0, rows 1 and 2 of a final pass
-never wait for space and a slot's four tiles always find entries. Whenever the
-block is idle the credits must equal 128 (an assertion in the RTL).
+never wait for space and a slot's four tiles always find entries. A credit
+returned by a buffer read or by an abort counts for rule 3a from the second
+cycle after the read decision or the abort. Whenever the block is idle the credits must
+equal 128 (an assertion in the RTL).
 
 Merge and output order
 ----------------------
