@@ -337,7 +337,9 @@ proc route_changes {snapshot} {
       odb::dbWire_destroy $wire
     }
   }
-  global_route -end_incremental -congestion_report_file $build/5_3_eco_congestion_$eco_round.rpt
+  # Overflow left in the incremental guides goes on to the detailed router, which must end without
+  # violations, so that a congested spot among a few rerouted nets does not end the stage.
+  global_route -end_incremental -allow_congestion -congestion_report_file $build/5_3_eco_congestion_$eco_round.rpt
   if {[llength $nets] == 0} {
     return
   }
@@ -485,7 +487,7 @@ proc reroute_detoured_clock_nets {} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  global_route -end_incremental -congestion_report_file $build/5_3_eco_congestion_$eco_round.rpt
+  global_route -end_incremental -allow_congestion -congestion_report_file $build/5_3_eco_congestion_$eco_round.rpt
   route_with_access_retries
   finish_round
   detoured_clock_nets
