@@ -29,7 +29,18 @@ outlines were derived from its netlist at 50% partition utilization
 output queue changed once, at 6429b98, so that `tile_ready` meets one select
 per output register (*Winograd output accumulator specification*, RTL freeze).
 
-Both levels of the base revision are signed off. The slice's figures come from
+The design is not signed off. The slices of both revisions are, but no top
+is signed off under the current `shift` constraints. Until commit 8752936
+those held `scan_en`, the test enable of every clock gate, at 1 in `shift`,
+and the timer passes no rising clock edge through an ICG whose test enable is
+1, so in the top's `shift` mode no register or macro behind a gate had a clock
+(`make check-clock-reach` finds 2,834 of the top's 5,468 clock pins without
+one under those constraints). The constraints now hold the gates' own test
+enables at 0 in `shift`. The base top's last sign-off run, top-signoff-20,
+passed every check under the earlier constraints, so its `shift` figures leave
+the gated registers out, and its database is no longer on this machine.
+
+The slice's figures come from
 slice-7c (slice-signoff-8: SIGNOFF PASS, 28 checks). The top's come from
 top-eco-20: top-route-11 (commit bf2fb79's top on slice-7c's views) through
 the fix stage on the routed database. That stage ran at commit 6437060
@@ -40,7 +51,8 @@ buffer, moves late registers to earlier taps, times the port paths flat and
 delays each register input under 3 ps of flat hold with a hold cell (1,046
 cells changed, 2,095 nets rerouted, 0 router violations). Its sign-off run,
 top-signoff-20 with slice-signoff-8 in the same folder, ended SIGNOFF PASS
-with 29 checks passed, runs/signoff.csv is recorded from it, and the
+with 29 checks passed under the earlier `shift` constraints,
+runs/signoff.csv is recorded from it, and the
 project's own checks pass on it, flat timing included (*Top hold repair off
 the select tree, and the configuration registers moved*, from "Tracing
 top-signoff-16's misses" to "top-signoff-20"). The same round with a 1 ps
@@ -95,7 +107,7 @@ with the final top's sign-off run and a `make signoff` on the machine), 69fae91
 | slice setup and hold, every corner | slack of at least 0 | setup +6.4 ps at SS, hold +12.1 ps at FF (slice-signoff-6: +6.7 and +10.1 ps) | slice-7c, signed off again on the current RTL in slice-signoff-8 (SIGNOFF PASS); slice-signoff-6 and make-signoff-3 (SIGNOFF PASS) |
 | final revision's slice setup and hold, every corner | slack of at least 0 | setup +6.7 ps at SS, hold +13.8 ps; port skew 42.7 ps, clock slew 30.3 ps, IR drop 0.38%, 53.1 mW | final-signoff-4 (SIGNOFF PASS) on final-slice-4 |
 | slice port skew | at most 50 ps | 36.2 ps at SS (slice-7, before the fix stage's second clock round: 59.2 ps) | slice-7c; slice-signoff-6: 45.1 ps |
-| top setup and hold | slack of at least 0 | setup +15.2 ps at SS (TT +127.0 ps, FF +181.7 ps; shift +326.5 ps), hold +1.6 ps at FF (TT +12.0 ps, SS +24.2 ps); top-signoff-19: +19.1 and +1.3 ps; top-signoff-8: -77.5 ps and +11.4 ps | top-signoff-20 (top-eco-20 on top-route-11, SIGNOFF PASS) |
+| top setup and hold | slack of at least 0 | setup +15.2 ps at SS (TT +127.0 ps, FF +181.7 ps; shift +326.5 ps, without the registers behind the clock gates), hold +1.6 ps at FF (TT +12.0 ps, SS +24.2 ps); top-signoff-19: +19.1 and +1.3 ps; top-signoff-8: -77.5 ps and +11.4 ps | top-signoff-20 (top-eco-20 on top-route-11, SIGNOFF PASS) |
 | top port skew, clock slew | at most 50 ps, 60 ps | port skew 34.1 ps, clock slew 39.5 ps (top-signoff-16: clock slew 167 ps at TT on 12 pins, traced to leaves routed round the tile buffer macros) | top-signoff-20 |
 | flat timing, SS and FF | slack of at least 0 | SS func: setup +6.4 ps, hold +14.0 ps; FF func: setup +199.4 ps, hold +1.6 ps; shift: hold +24.2 ps (SS) and +1.6 ps (FF), setup +326.5 ps and +595.9 ps (top-eco-19: FF func hold -0.3 ps) | `make check-flat-timing` beside top-signoff-20 (top-eco-20, slice-7c) |
 | partition starting utilization | 50% | slice 50.0% (block 68.4%) | slice and block floorplans, `make check-floorplan-*` |
@@ -118,12 +130,11 @@ the self-checking testbench (ten runs, all passing in both revisions, 48 and
 revisions in CI; constraints by mode for both levels; both outlines derived
 from the base netlist, which the locked outline goals confirm; the flow
 through routing, an incremental fix stage on the routed database, fill and
-GDS at both levels; the base revision signed off at both levels: the slice
-(slice-7c, slice-signoff-8 and make-signoff-3: SIGNOFF PASS, 28 checks) and
-the top (top-eco-20, top-signoff-20: SIGNOFF PASS, 29 checks, with setup
-+15.2 ps, hold +1.6 ps, port skew 34.1 ps, clock slew 39.5 ps and IR drop
-1.38%), both recorded in runs/signoff.csv; flat timing at SS and FF in both
-modes on top-eco-20; the top's utilization within the
+GDS at both levels; the base slice signed off (slice-7c, slice-signoff-8
+and make-signoff-3: SIGNOFF PASS, 28 checks); `shift` constraints under
+which the clock reaches every register and macro of both levels, with a
+check of it in CI; flat timing at SS and FF in both modes on top-eco-20
+(which held the gates' test enables at 0 in its own session); the top's utilization within the
 flow's bound (0.699 of the core on the finished database); scan shift through
 all 21 chains; `signoff run --early` clean on both levels; the project's own
 checks, each shown failing on a bad input; `make handoff`, which builds GDS,
@@ -136,6 +147,12 @@ rows written to runs/signoff.csv).
 
 Open:
 
+- the top of both revisions signed off under the current `shift`
+  constraints: top-signoff-20 (top-eco-20: SIGNOFF PASS, 29 checks, with
+  setup +15.2 ps, hold +1.6 ps, port skew 34.1 ps, clock slew 39.5 ps and IR
+  drop 1.38%, recorded in runs/signoff.csv) timed `shift` without the
+  registers behind the clock gates, and its database is gone with the
+  machine it was built on;
 - one clean `make signoff` of the base revision on the current scripts:
   the top's signed-off database comes from a fix stage resumed from a saved
   round; make-signoff-4 (b74a2f7) crashed in the top's fix stage (a router
@@ -161,17 +178,18 @@ Open:
   -34.4 ps). The comparison of the two revisions' layouts, the final
   revision's `make signoff` and release 1.0 wait on it.
 
-The base revision is signed off at both levels by `signoff`, and the
-project's own checks pass on its finished databases; the design as a whole is
-not released: the final revision's top misses, and the base's figures come
-from a resumed fix stage, not from one clean `make signoff`.
+The design is not signed off: no top has passed `signoff` under the current
+`shift` constraints, the final revision's top misses slack, and the base's
+figures come from a resumed fix stage, not from one clean `make signoff`.
 
 ## Build and test
 
 The test command is `make ci`. It runs the bench, coverage and the mutants of
 both revisions through `signoff`, both levels through detailed placement (the
 top on the slice's early views), `signoff run --early` on both levels, and the
-project's own checks with their bad inputs. It took 14 to 23 minutes on 15
+project's own checks with their bad inputs, among them clock reach on the
+synthesized netlists of both levels in both modes (`make check-clock-reach`,
+which `make signoff` runs on the finished netlists). It took 14 to 23 minutes on 15
 cores, the last time 21 min 37 s at commit 6f41cb1 while layout runs shared
 the machine.
 
