@@ -536,8 +536,8 @@ enables at 1, so no register or macro behind a gate was timed in ``shift``.
      - SIGNOFF PASS, 29 checks, ``shift`` timed in part
    * - ``final``
      - ``wacc_slice``
-     - final-slice-4
-     - final-signoff-4
+     - make-signoff-final-1
+     - final-signoff-5
      - SIGNOFF PASS, 28 checks
    * - ``final``
      - ``wacc``

@@ -119,17 +119,76 @@ round, the finishing stage and the top's sign-off (about 30 minutes), so
 clean pass. The top's global and detailed routing (87 minutes) and the fix
 stage's four rounds are most of it.
 
+make-signoff-5 and make-signoff-final-1 (commits 8752936 and 31779de)
+---------------------------------------------------------------------
+
+Both revisions were rebuilt on a new machine with an empty build folder, from
+fresh clones at 8752936 (the corrected ``shift`` constraints), side by side,
+with ``THREADS=4 ROUTE_THREADS=7``: ``make signoff`` for the base and ``make
+signoff REVISION=final``. Before either reached its fix stage the clones were
+brought to 31779de, whose fix stage leaves incremental global-routing overflow
+to the detailed router. Stage times from build/LEVEL/runtimes.txt, in seconds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - base slice
+     - base top
+     - final slice
+     - final top
+   * - global routing
+     - 810
+     - 3,318
+     - 1,110
+     - 1,559
+   * - detailed routing
+     - 1,075
+     - 3,240
+     - 1,401
+     - 3,035
+   * - fix stage
+     - 3,484
+     - not ended
+     - 3,903
+     - not ended
+   * - finishing
+     - 255
+     - -
+     - 308
+     - -
+
+The base slice signed off inside the build step::
+
+   signoff-wacc_slice              505 s  exit 0   SIGNOFF PASS wacc_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+with setup +6.6 ps at SS, hold +12.7 ps at FF, port skew 41.9 ps, clock slew
+30.5 ps and IR drop 0.44% at 69.9 mW. Its lock check had nothing to compare,
+because the clone's folder had no copy of the locked limits beside it; it
+passed in the final slice's run after the copy was made. The final slice's
+run failed only record (bench cycles 13,655 against 8,118 and power 47.6 mW
+against 53.1 mW in runs/signoff.csv, which was recorded before the workload
+bench changed). It ran again with ``--record`` and ended SIGNOFF PASS with 28
+checks (final-signoff-5: setup +12.3 ps, hold +13.9 ps), and its rows in
+runs/signoff.csv come from that run.
+
+Both tops were routed with 0 violations. Their timing, read by ``signoff run
+--only timing`` on the routed databases, is in *Shift-mode constraints and
+clock reach*. The final top's fix stage was stopped in its first round to give
+the two timing runs room, and started again; the base top's had finished two
+rounds when these notes were written. Neither run ended within the session, so
+neither top has a finished database, and both ``make signoff`` runs are
+incomplete. Their stage times show the aim of 5 hours missed again: the base
+had spent 3 hours 34 minutes when its top's fix stage began, where make-signoff-4 had needed about 2 hours for the top's first three fix rounds.
+
 Still open
 ----------
 
 A ``make signoff`` on the current scripts that ends, and ends within 5 hours.
-The router's crash did not repeat at once: the fix stage, started again after
-its saved round 2 in make-signoff-4's folder, got through round 3's pin access
-and into detailed routing (its round 3 delayed 1,277 register inputs where the
-crashed attempt had 1,139, the resizer's nondeterminism again) and routed it
-to 0 violations. That round's extraction read setup -33.0 ps at SS and hold
--30.3 ps at FF; the closing round (17 cells, 40 nets) then stopped in
-incremental global routing on congestion (GRT-0116), which no attempt starts
-again, so the resumed stage ended without a database either. flow/eco_attempts.sh now starts an attempt that the
-tool ends by a signal again after the last finished round, as it does after
-a pin without access; no ``make signoff`` has run with that yet.
+The top's global and detailed routing alone took 1 hour 49 minutes in
+make-signoff-5 (1 hour 17 minutes in make-signoff-final-1), and the slice's
+fix stage about an hour. flow/eco_attempts.sh starts an attempt that the tool
+ends by a signal again after the last finished round, and since 31779de the
+fix stage's incremental global routing no longer stops on congestion
+(make-signoff-4's resumed closing round ended on GRT-0116); no top fix stage
+has ended with these scripts yet.

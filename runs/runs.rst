@@ -929,6 +929,46 @@ Hold is at the same corner. A dash is a figure that the stage does not give.
      - 0
      - 70.0%
      - final_slice.rst
+   * - make-signoff-5, slice
+     - ``wacc_slice``
+     - clean clone at 8752936, fix stage at 31779de; finished, GDS, SIGNOFF PASS (28 passed)
+     - +6.6 (sign-off)
+     - 0
+     - +12.7 (FF)
+     - 0
+     - 0
+     - 55.0%
+     - make_signoff.rst
+   * - route-timing-5
+     - ``wacc``
+     - make-signoff-5's routed top, ``signoff run --only timing`` with the corrected shift constraints
+     - -8.6
+     - -113.5
+     - -15.5 (FF, both modes)
+     - 0
+     - 0
+     - 69.9%
+     - shift_constraints.rst
+   * - final-signoff-5
+     - ``wacc_slice`` (final)
+     - make-signoff-final-1 (clean clone at 8752936, fix stage at 31779de); finished, GDS, SIGNOFF PASS (28 passed, with ``--record``)
+     - +12.3 (sign-off)
+     - 0
+     - +13.9 (FF)
+     - 0
+     - 0
+     - 57.7%
+     - make_signoff.rst
+   * - route-timing-final-1
+     - ``wacc`` (final)
+     - make-signoff-final-1's routed top, ``signoff run --only timing`` with the corrected shift constraints
+     - -1.8
+     - -8.4
+     - -1.3 (FF, both modes)
+     - 0
+     - 0
+     - 69.9%
+     - shift_constraints.rst
 
 The layout pictures are ``wacc_place.png`` (the block after detailed
 placement, slices as their abstracts), ``wacc_slice_cts.png`` (the slice

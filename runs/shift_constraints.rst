@@ -55,3 +55,45 @@ slice's early Liberty at SS):
 CI at 348ee11 ran the check on both levels and modes (all pass) and its case,
 which puts the gates' SE pins back under ``scan_en`` and must list the four
 slices (failed as expected).
+
+Routed tops under the corrected constraints
+-------------------------------------------
+
+Both revisions were rebuilt from clean clones (make-signoff-5 and
+make-signoff-final-1, *Sign-off from a clean checkout*). ``signoff run --only
+timing`` ran on each routed top (``5_2_route.odb`` as the finished database,
+before the fix stage), with the slice of the same run. Parasitics, corners,
+constraints, exceptions and sdc pass on both, so the SE pin case is accepted
+as a commented exception that matches paths. The ``shift`` misses are the
+``func`` misses on the same endpoints, since hold does not depend on the
+period and the flow already repairs the scan paths with ``scan_en`` free:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Routed top
+     - Setup, func SS
+     - Setup, shift SS
+     - Hold, func FF
+     - Hold, shift FF
+     - Worst hold endpoint
+   * - base (route-timing-5)
+     - -8.6 ps, 18 endpoints
+     - +362.7 ps
+     - -15.5 ps, 2 endpoints
+     - -15.5 ps, 2 endpoints
+     - ``u_issue.issued[1]`` into ``u_issue.issued[5]`` SI
+   * - final (route-timing-final-1)
+     - -1.8 ps, 8 endpoints
+     - +191.2 ps
+     - -1.3 ps, 26 endpoints
+     - -1.3 ps, 26 endpoints
+     - ``prod_data[863]`` into ``g_column[2].u_skid.entry_data[0][575]``
+
+Shift now times 12,717 hold endpoints at the base top against 12,733 in
+func. The other misses on these unrepaired databases are signal slew (161 and
+32 pins over at SS) and clock slew at TT (120.8 and 97.2 ps), the same in both
+modes. The fix stage, which repairs them, had not finished on either top when
+these figures were read. No top has yet passed a whole ``signoff run`` under
+the corrected constraints, and the hand-off ``shift`` SDC has not been
+rebuilt from them.

@@ -38,22 +38,22 @@ wacc_slice,setup_slack_ns,0.011042
 wacc_slice,synth_cells,21696
 wacc_slice,timed_endpoints,18654
 wacc_slice,wire_length_um,207418
-wacc_slice_final,bench_cycles,8118
+wacc_slice_final,bench_cycles,13655
 wacc_slice_final,bench_final_pass_products_per_cycle,36
 wacc_slice_final,bench_idle_end_ns,7761
 wacc_slice_final,bench_idle_start_ns,7361
 wacc_slice_final,bench_load_end_ns,7297
 wacc_slice_final,bench_load_start_ns,4658.6
 wacc_slice_final,bench_products_per_cycle,48
-wacc_slice_final,cell_area_um2,4753.15
+wacc_slice_final,cell_area_um2,4749.29
 wacc_slice_final,core_area_um2,22992.1
 wacc_slice_final,die_area_um2,23654.6
 wacc_slice_final,excepted_endpoints,0
 wacc_slice_final,exceptions,4
-wacc_slice_final,hold_slack_ns,0.013769
+wacc_slice_final,hold_slack_ns,0.013885
 wacc_slice_final,period_ns,1
-wacc_slice_final,power_mw,53.1165
-wacc_slice_final,setup_slack_ns,0.006686
+wacc_slice_final,power_mw,47.6258
+wacc_slice_final,setup_slack_ns,0.012345
 wacc_slice_final,synth_cells,25156
 wacc_slice_final,timed_endpoints,20502
-wacc_slice_final,wire_length_um,247672
+wacc_slice_final,wire_length_um,247477

@@ -40,6 +40,19 @@ enables at 0 in `shift`. The base top's last sign-off run, top-signoff-20,
 passed every check under the earlier constraints, so its `shift` figures leave
 the gated registers out, and its database is no longer on this machine.
 
+Both revisions were rebuilt from clean clones in make-signoff-5 and
+make-signoff-final-1 (commit 8752936, fix stages at 31779de). Their slices
+signed off (SIGNOFF PASS, 28 checks each, the final one in final-signoff-5).
+Their tops were routed with 0 violations, and `signoff run --only timing` on
+the routed databases, before the fix stage, passes the constraint, exception
+and parasitic checks in both modes and misses the same endpoints in `shift`
+as in `func`: the base top (route-timing-5) setup -8.6 ps at SS and hold
+-15.5 ps at FF, the final top (route-timing-final-1) setup -1.8 ps and hold
+-1.3 ps, with signal and clock slew misses that the fix stage repairs. Neither
+top's fix stage had ended when this page was written, so these misses stand in
+signoff/pending (*Shift-mode constraints and clock reach*; *Sign-off from a
+clean checkout*, make-signoff-5).
+
 The slice's figures come from
 slice-7c (slice-signoff-8: SIGNOFF PASS, 28 checks). The top's come from
 top-eco-20: top-route-11 (commit bf2fb79's top on slice-7c's views) through
@@ -58,14 +71,14 @@ the select tree, and the configuration registers moved*, from "Tracing
 top-signoff-16's misses" to "top-signoff-20"). The same round with a 1 ps
 margin (top-eco-19, commit 2e85b3d) also signed off (top-signoff-19) but
 missed flat hold by 0.3 ps at FF. The figures on this page come from runs of
-the scripts up to commit 84d6e1f, named in each row.
+the scripts up to commit 31779de, named in each row.
 
 These figures come from runs, not from one clean `make signoff`: the top's
 fix stage was resumed from a saved round, and the resizer is not deterministic
 here (final-eco-3 repaired 148 and 132 cells in two attempts on the same
 database), so a rebuild from the committed scripts need not repeat them.
 
-The final revision's slice is signed off (final-signoff-4: SIGNOFF PASS, 28
+The final revision's slice is signed off (final-signoff-5: SIGNOFF PASS, 28
 checks). Its top is not. Five fix stages have run on its routed database
 (final-eco-3 to final-eco-7, the last four resumed after final-eco-3's second
 round). The latest, final-eco-7 at commit 84d6e1f, went through finishing
@@ -79,7 +92,8 @@ project's floorplan check reads 0.701 of the core against the flow's 0.70,
 and flat timing fails (FF func hold -34.4 ps) (*Final revision: the slice's
 first layouts*, final-eco-5 to "final-eco-7 and final-top-signoff-3").
 
-`make signoff` ran from a clean checkout at b74a2f7 (make-signoff-4): the
+make-signoff-5 had not ended when this page was written: its top's fix stage
+began 3 hours 34 minutes into the run. Before it, `make signoff` ran from a clean checkout at b74a2f7 (make-signoff-4): the
 slice signed off (SIGNOFF PASS, 29 checks), and the top's fix stage crashed
 in its fourth round's detailed routing (signal 11 in the router's pin access)
 after 4 hours 46 minutes, so nothing of the top was measured and the run does
@@ -106,7 +120,7 @@ with the final top's sign-off run and a `make signoff` on the machine), 69fae91
 | coverage | 90% of lines and branches | base 420 of 422 lines and 173 of 174 branches, final 464 of 466 and 192 of 193 (block); 100% and 100% (slice) | CI at 478a558, slice-signoff-6 |
 | mutants caught | 85% of 30, 70% of 20 in control | 96.7% and 85% in both revisions | CI at 2943ff8 |
 | slice setup and hold, every corner | slack of at least 0 | setup +6.4 ps at SS, hold +12.1 ps at FF (slice-signoff-6: +6.7 and +10.1 ps) | slice-7c, signed off again on the current RTL in slice-signoff-8 (SIGNOFF PASS); slice-signoff-6 and make-signoff-3 (SIGNOFF PASS) |
-| final revision's slice setup and hold, every corner | slack of at least 0 | setup +6.7 ps at SS, hold +13.8 ps; port skew 42.7 ps, clock slew 30.3 ps, IR drop 0.38%, 53.1 mW | final-signoff-4 (SIGNOFF PASS) on final-slice-4 |
+| final revision's slice setup and hold, every corner | slack of at least 0 | setup +12.3 ps at SS, hold +13.9 ps at FF; port skew 43.0 ps, clock slew 31.9 ps, IR drop 0.32%, 47.6 mW (final-signoff-4: +6.7 and +13.8 ps) | final-signoff-5 (SIGNOFF PASS) in make-signoff-final-1 |
 | slice port skew | at most 50 ps | 36.2 ps at SS (slice-7, before the fix stage's second clock round: 59.2 ps) | slice-7c; slice-signoff-6: 45.1 ps |
 | top setup and hold | slack of at least 0 | setup +15.2 ps at SS (TT +127.0 ps, FF +181.7 ps; shift +326.5 ps, without the registers behind the clock gates), hold +1.6 ps at FF (TT +12.0 ps, SS +24.2 ps); top-signoff-19: +19.1 and +1.3 ps; top-signoff-8: -77.5 ps and +11.4 ps | top-signoff-20 (top-eco-20 on top-route-11, SIGNOFF PASS) |
 | top port skew, clock slew | at most 50 ps, 60 ps | port skew 34.1 ps, clock slew 39.5 ps (top-signoff-16: clock slew 167 ps at TT on 12 pins, traced to leaves routed round the tile buffer macros) | top-signoff-20 |
@@ -143,8 +157,8 @@ LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC a mode for each level
 (*Winograd output accumulator integration*); the final revision's RTL, its
 tests, the proof that its column stage with bias 0 equals the base's, and the
 check that its tile stream equals the base's; the final revision's slice
-signed off (final-signoff-4 on final-slice-4: SIGNOFF PASS, 28 checks, its
-rows written to runs/signoff.csv).
+signed off (final-signoff-5 in make-signoff-final-1: SIGNOFF PASS, 28
+checks, its rows written to runs/signoff.csv).
 
 Open:
 
@@ -153,7 +167,11 @@ Open:
   setup +15.2 ps, hold +1.6 ps, port skew 34.1 ps, clock slew 39.5 ps and IR
   drop 1.38%, recorded in runs/signoff.csv) timed `shift` without the
   registers behind the clock gates, and its database is gone with the
-  machine it was built on;
+  machine it was built on. The rebuilt tops, routed but not yet through their
+  fix stage, miss slack in both modes alike (route-timing-5: setup -8.6 ps,
+  hold -15.5 ps; route-timing-final-1: setup -1.8 ps, hold -1.3 ps), with
+  signal and clock slew misses, all in signoff/pending; the hand-off `shift`
+  SDC has not been rebuilt from the corrected constraints;
 - one clean `make signoff` of the base revision on the current scripts:
   the top's signed-off database comes from a fix stage resumed from a saved
   round; make-signoff-4 (b74a2f7) crashed in the top's fix stage (a router
@@ -171,7 +189,8 @@ Open:
   under the 1,500 cells an incremental round should change; this is a record,
   not a miss. The final top's fourth round changed 1,749 cells
   (final-eco-7), over that figure, nearly all of them flat port hold cells;
-- the final revision's top: final-top-signoff-3 (on final-eco-7) fails
+- the final revision's top: under the earlier `shift` constraints
+  final-top-signoff-3 (on final-eco-7) fails
   only slack: setup -5.2 ps at SS on two issue-stage paths into
   `slot_number`, and hold -13.1 ps at FF on `tile_ready`'s paths into six
   output registers, whose clock leaf is late at FF and early at SS; the project's floorplan check reads 0.701 of the core against 0.70
