@@ -110,8 +110,9 @@ with the top's fix stage and the final top's routing on the machine) and
 fix stages on the machine) and c03c9ad (19 min 30 s, with a sign-off run and
 a fix stage on the machine), 45e0b20 (16 min 02 s), 32f32ea (21 min 47 s,
 with the final top's sign-off run and a `make signoff` on the machine), 69fae91
-(22 min 42 s), 9d5cc20 (21 min 35 s) and 348ee11 (25 min 31 s, with two
-`make signoff` runs on the machine).
+(22 min 42 s), 9d5cc20 (21 min 35 s), 348ee11 (25 min 31 s, with two
+`make signoff` runs on the machine) and 5577ff0 (26 min 22 s, with two fix
+stages on the machine); the commit after 5577ff0 changes only this list.
 
 | target | specification | measured | run |
 |---|---|---|---|
