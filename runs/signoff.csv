@@ -6,19 +6,19 @@ wacc,bench_idle_start_ns,2806
 wacc,bench_load_end_ns,2742
 wacc,bench_load_start_ns,104
 wacc,bench_products_per_cycle,48
-wacc,cell_area_um2,4581.59
+wacc,cell_area_um2,4632.02
 wacc,core_area_um2,145596
 wacc,die_area_um2,147425
 wacc,excepted_endpoints,514
-wacc,exceptions,14
-wacc,hold_slack_ns,0.001577
+wacc,exceptions,15
+wacc,hold_slack_ns,0.003881
 wacc,max_delays_ns,1
 wacc,period_ns,1
-wacc,power_mw,348.756
-wacc,setup_slack_ns,0.015249
+wacc,power_mw,348.803
+wacc,setup_slack_ns,0.011868
 wacc,synth_cells,15905
 wacc,timed_endpoints,26560
-wacc,wire_length_um,640020
+wacc,wire_length_um,644340
 wacc_slice,bench_cycles,3565
 wacc_slice,bench_final_pass_products_per_cycle,36
 wacc_slice,bench_idle_end_ns,3206

@@ -70,6 +70,12 @@ modes = ["func"]
 reason = "asynchronous APB reset input, asserted and released through two-stage synchronizers in each clock domain"
 
 [[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["shift"]
+reason = "asynchronous reset inputs into the same two-stage synchronizers as in func; the synchronizers are no scan flops, so shift mode leaves them as they are"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["u_apb_bridge.request", "u_registers.acknowledge"]
 reason = "four-phase handshake of the APB bridge, two stages on each side"
