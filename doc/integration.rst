@@ -53,8 +53,9 @@ specification*, sections Clock tree and Idle control and clock gating).
 
 The port budgets count from the mean clock arrival at the block's registers,
 not from the ``clk`` pin. The Liberty models and the SDC carry the block's
-insertion delay. In top-signoff-7 the clocks of the block's 2,911 port
-registers arrived at a mean of 807.6 ps after the pin at SS. The chip's tree
+insertion delay. In top-signoff-22 the clocks of the block's 2,911 port
+registers arrive at a mean of 527.6 ps after the pin at SS (392.2 ps at TT,
+315.7 ps at FF). The chip's tree
 must therefore reach the block's ``clk`` pin that much earlier than the
 registers that exchange data with the block.
 
@@ -285,8 +286,9 @@ enable low, so shifting never writes a macro. In functional use both must be 0.
 
 Every flop except the synchronizer stages is on a chain. The longest chain
 takes about 13.4 us to load at 100 MHz. A shift simulation through every chain
-of the final netlists (``make check-scan-shift``), run beside top-signoff-20 on
-top-eco-20 and slice-7c, found 0 of 200 bits wrong in each of the 21 chains.
+of the final netlists (``make check-scan-shift``), run beside top-signoff-22 on
+top-eco-22 and the slice of make-signoff-5, found 0 of 200 bits wrong in each
+of the 21 chains.
 
 Power
 -----
@@ -316,13 +318,13 @@ and the top's run carries the four slices' full-load current.
      - 1.5%
      - 0.44%
      - 69.9 mW
-     - slice-7c
+     - make-signoff-5
    * - ``wacc``
      - M7 straps
      - 1.5%
-     - 1.38% (9.67 mV)
+     - 1.21% (8.48 mV)
      - 348.8 mW, the four slices included
-     - top-signoff-20
+     - top-signoff-22
 
 The SRAM macros enter these figures at the fixed powers above, not from models
 of their own, so the figures are estimates.
@@ -511,11 +513,6 @@ VIEWS_FINAL=build/final/handoff/final/wacc/wacc.lef``.
 Sign-off status
 ---------------
 
-Both revisions' slices are signed off. Neither revision's top is signed off
-under the current ``shift`` constraints. The base top passed every check in
-top-signoff-20, but that run's ``shift`` mode held the clock gates' test
-enables at 1, so no register or macro behind a gate was timed in ``shift``.
-
 .. list-table::
    :header-rows: 1
 
@@ -526,34 +523,35 @@ enables at 1, so no register or macro behind a gate was timed in ``shift``.
      - Result
    * - ``base``
      - ``wacc_slice``
-     - slice-7c
-     - slice-signoff-8
-     - SIGNOFF PASS, 28 checks
+     - make-signoff-5
+     - make-signoff-5
+     - SIGNOFF PASS, 29 checks
    * - ``base``
      - ``wacc``
-     - top-eco-20
-     - top-signoff-20
-     - SIGNOFF PASS, 29 checks, ``shift`` timed in part
+     - top-eco-22
+     - top-signoff-22
+     - SIGNOFF PASS, 29 checks
    * - ``final``
      - ``wacc_slice``
      - make-signoff-final-1
-     - final-signoff-5
-     - SIGNOFF PASS, 28 checks
+     - final-signoff-6
+     - SIGNOFF PASS, 29 checks
    * - ``final``
      - ``wacc``
-     - final-eco-7
-     - final-top-signoff-3
-     - SIGNOFF FAIL, 28 checks passed
+     - final-eco-9
+     - final-top-signoff-5
+     - SIGNOFF FAIL, port skew 50.023 ps at SS
 
-In top-signoff-20 the base top has a setup slack of +15.2 ps at SS and a hold
-slack of +1.6 ps at FF, with a port skew of 34.1 ps and a clock slew of
-39.5 ps. Flat timing of the block on top-eco-20 and slice-7c passes at SS and
-FF in both modes, with a worst hold slack of +1.6 ps at FF (top-eco-20). The
-top's database comes from a fix stage resumed from a saved round, not from one
-clean ``make signoff``.
+In top-signoff-22 the base top has a setup slack of +11.9 ps at SS and a hold
+slack of +3.9 ps at FF in both modes (``shift`` setup +363.6 ps at SS), with a
+port skew of 38.2 ps and a clock slew of 37.6 ps. Flat timing of the block on
+top-eco-22 and its slice passes at SS and FF in both modes, with a worst hold
+slack of +2.4 ps at FF. top-eco-22 is make-signoff-5's top after its fix stage
+and one patch of two merge select nets (patches/wacc_select_nets.tcl), not the
+output of one uninterrupted ``make signoff``.
 
-In final-top-signoff-3 only slack fails. Setup misses by 5.2 ps at SS on 2
-endpoints into the output queue's slot number, and hold by 13.1 ps at FF on 6
-endpoints from ``tile_ready`` into the output queue. Flat timing of that
-layout fails with a hold slack of -34.4 ps at FF. Views built from the final
-revision's current layouts carry these misses.
+The final top is not signed off. In final-top-signoff-5 every check that had
+ended passed but the port skew at SS, 50.023 ps against 50 ps, on one group of
+ten port registers whose clock buffer the next layout, final-eco-10, swaps for
+its SLVT twin. Flat timing of final-eco-8 missed hold at FF by 2.4 ps. Views
+built from the final revision's current layouts carry these misses.

@@ -181,14 +181,18 @@ neither top has a finished database, and both ``make signoff`` runs are
 incomplete. Their stage times show the aim of 5 hours missed again: the base
 had spent 3 hours 34 minutes when its top's fix stage began, where make-signoff-4 had needed about 2 hours for the top's first three fix rounds.
 
+The tops' fix stages, finishing and sign-off runs ended in the next session
+and are recorded in *Tops of make-signoff-5 and make-signoff-final-1*. The
+base top's fix stage was resumed by hand after round 1, and both tops were
+patched outside the build before they signed off, so neither run is one
+uninterrupted ``make signoff``. Their top fix stages alone took about 3 hours
+57 minutes (base, both sessions) and 3 hours 26 minutes (final), the
+final's over three attempts.
+
 Still open
 ----------
 
-A ``make signoff`` on the current scripts that ends, and ends within 5 hours.
-The top's global and detailed routing alone took 1 hour 49 minutes in
-make-signoff-5 (1 hour 17 minutes in make-signoff-final-1), and the slice's
-fix stage about an hour. flow/eco_attempts.sh starts an attempt that the tool
-ends by a signal again after the last finished round, and since 31779de the
-fix stage's incremental global routing no longer stops on congestion
-(make-signoff-4's resumed closing round ended on GRT-0116); no top fix stage
-has ended with these scripts yet.
+A ``make signoff`` on the current scripts that ends, signed off, within 5
+hours. The top's global and detailed routing took 1 hour 49 minutes in
+make-signoff-5 and 1 hour 17 minutes in make-signoff-final-1, the slice's fix
+stage about an hour, and the top's fix stage over three hours.

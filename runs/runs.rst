@@ -969,10 +969,50 @@ Hold is at the same corner. A dash is a figure that the stage does not give.
      - 0
      - 69.9%
      - shift_constraints.rst
+   * - top-signoff-21
+     - ``wacc``
+     - top-eco-21: make-signoff-5's fix stage, resumed after round 1 (rounds 2 to 4); finished, GDS, SIGNOFF FAIL (25 passed; crossings, clocks, record failed; slack and slew open)
+     - -62.2 (sign-off)
+     - -1202.0
+     - +3.3 (FF)
+     - 0
+     - 0
+     - 69.9%
+     - tops_make_signoff_5.rst
+   * - top-signoff-22
+     - ``wacc``
+     - top-eco-22: top-eco-21 with patches/wacc_select_nets.tcl; finished, GDS, SIGNOFF PASS (29 passed, with ``--record``)
+     - +11.9 (sign-off)
+     - 0
+     - +3.9 (FF)
+     - 0
+     - 0
+     - 69.9%
+     - tops_make_signoff_5.rst
+   * - final-top-signoff-4
+     - ``wacc`` (final)
+     - final-eco-8: make-signoff-final-1's fix stage (five rounds, three attempts); finished, GDS, SIGNOFF FAIL (25 passed; crossings, stale pending rows, record failed; clock slew at TT open)
+     - +13.1 (sign-off)
+     - 0
+     - +5.5 (FF)
+     - 0
+     - 0
+     - 70.0%
+     - tops_make_signoff_5.rst
+   * - final-top-signoff-5
+     - ``wacc`` (final)
+     - final-eco-9: final-eco-8 with patches/wacc_final_clock_leaf.tcl; finished, GDS, sign-off stopped after clocks failed (port skew 50.023 ps at SS; slack passed)
+     - +10.8 (flow)
+     - 0
+     - +5.3 (flow)
+     - 0
+     - -
+     - 70.0%
+     - tops_make_signoff_5.rst
 
 The layout pictures are ``wacc_place.png`` (the block after detailed
 placement, slices as their abstracts), ``wacc_slice_cts.png`` (the slice
 after its clock tree), ``wacc_cts.png`` (the block after its clock tree), ``wacc_slice_route.png`` (the routed slice, slice-route-4),
 ``wacc_route.png`` (the routed block, top-route-4) and ``wacc_final.png``
-(the finished block of top-eco-20, drawn by flow/picture.py from the final
+(the finished block of top-eco-22, drawn by flow/picture.py from the final
 stage's box list).

@@ -91,9 +91,14 @@ period and the flow already repairs the scan paths with ``scan_en`` free:
      - ``prod_data[863]`` into ``g_column[2].u_skid.entry_data[0][575]``
 
 Shift now times 12,717 hold endpoints at the base top against 12,733 in
-func. The other misses on these unrepaired databases are signal slew (161 and
+func. The other misses on these unrepaired databases were signal slew (161 and
 32 pins over at SS) and clock slew at TT (120.8 and 97.2 ps), the same in both
-modes. The fix stage, which repairs them, had not finished on either top when
-these figures were read. No top has yet passed a whole ``signoff run`` under
-the corrected constraints, and the hand-off ``shift`` SDC has not been
-rebuilt from them.
+modes.
+
+The finished tops and their sign-off runs are in *Tops of make-signoff-5 and
+make-signoff-final-1*. The base top signed off in both modes in
+top-signoff-22 (``shift``: setup +363.6 ps at SS, hold +3.9 ps at FF). Its
+hand-off ``shift`` SDC, written by ``make handoff`` from top-eco-22, holds the
+five gates' SE pins at 0; ``scripts/clock_reach.tcl`` read with that file
+(``SDC=build/handoff/base/wacc/wacc_shift.sdc``) in place of the project's
+constraints found all 5,468 clock pins of the top clocked on both edges.
