@@ -64,7 +64,11 @@ signoff-slice: $(BUILD_ROOT)/wacc_slice/final.gds $(BUILD_ROOT)/wacc_slice/views
 signoff-top:
 	$(call signoff_step,signoff-wacc,$(SIGNOFF_RUN) signoff/wacc.toml $(call signoff_design,wacc) -j 8 --out $(SIGNOFF_DIR)/wacc)
 
+# What the checks derive from the databases (netlists, activity) is removed first, so that checks
+# run on their own after a database changed never read it from the one before: make's -o above
+# keeps the netlists from being rebuilt on the newer database.
 signoff-checks:
+	@rm -rf $(CHECK_DIR)/netlists $(ACTIVITY_DIR)/load.vcd $(ACTIVITY_DIR)/idle.vcd
 	$(call signoff_step,check-scan-shift,$(SIGNOFF_MAKE) check-scan-shift)
 	$(call signoff_step,check-scan-shift-wacc_slice,$(SIGNOFF_MAKE) check-scan-shift-wacc_slice)
 	$(call signoff_step,check-four-state,$(SIGNOFF_MAKE) check-four-state)

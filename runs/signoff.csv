@@ -19,6 +19,26 @@ wacc,setup_slack_ns,0.011868
 wacc,synth_cells,15905
 wacc,timed_endpoints,26560
 wacc,wire_length_um,644340
+wacc_final,bench_cycles,13655
+wacc_final,bench_final_pass_products_per_cycle,36
+wacc_final,bench_idle_end_ns,7761
+wacc_final,bench_idle_start_ns,7361
+wacc_final,bench_load_end_ns,7297
+wacc_final,bench_load_start_ns,4658.6
+wacc_final,bench_products_per_cycle,48
+wacc_final,cell_area_um2,4745.83
+wacc_final,core_area_um2,145596
+wacc_final,die_area_um2,147425
+wacc_final,excepted_endpoints,866
+wacc_final,exceptions,15
+wacc_final,hold_slack_ns,0.005282
+wacc_final,max_delays_ns,1
+wacc_final,period_ns,1
+wacc_final,power_mw,234.514
+wacc_final,setup_slack_ns,0.012349
+wacc_final,synth_cells,17072
+wacc_final,timed_endpoints,27088
+wacc_final,wire_length_um,674530
 wacc_slice,bench_cycles,3565
 wacc_slice,bench_final_pass_products_per_cycle,36
 wacc_slice,bench_idle_end_ns,3206
