@@ -55,7 +55,8 @@ The port budgets count from the mean clock arrival at the block's registers,
 not from the ``clk`` pin. The Liberty models and the SDC carry the block's
 insertion delay. In top-signoff-22 the clocks of the block's 2,911 port
 registers arrive at a mean of 527.6 ps after the pin at SS (392.2 ps at TT,
-315.7 ps at FF). The chip's tree
+315.7 ps at FF); in the final revision's top (final-top-signoff-6), 546.8 ps
+at SS (406.2 ps at TT, 326.5 ps at FF). The chip's tree
 must therefore reach the block's ``clk`` pin that much earlier than the
 registers that exchange data with the block.
 
@@ -538,9 +539,9 @@ Sign-off status
      - SIGNOFF PASS, 29 checks
    * - ``final``
      - ``wacc``
-     - final-eco-9
-     - final-top-signoff-5
-     - SIGNOFF FAIL, port skew 50.023 ps at SS
+     - final-eco-10
+     - final-top-signoff-6
+     - SIGNOFF PASS, 29 checks
 
 In top-signoff-22 the base top has a setup slack of +11.9 ps at SS and a hold
 slack of +3.9 ps at FF in both modes (``shift`` setup +363.6 ps at SS), with a
@@ -550,8 +551,11 @@ slack of +2.4 ps at FF. top-eco-22 is make-signoff-5's top after its fix stage
 and one patch of two merge select nets (patches/wacc_select_nets.tcl), not the
 output of one uninterrupted ``make signoff``.
 
-The final top is not signed off. In final-top-signoff-5 every check that had
-ended passed but the port skew at SS, 50.023 ps against 50 ps, on one group of
-ten port registers whose clock buffer the next layout, final-eco-10, swaps for
-its SLVT twin. Flat timing of final-eco-8 missed hold at FF by 2.4 ps. Views
-built from the final revision's current layouts carry these misses.
+In final-top-signoff-6 the final top has a setup slack of +12.3 ps at SS and a
+hold slack of +5.3 ps at FF in both modes (``shift`` setup +191.4 ps at SS),
+with a port skew of 47.2 ps and a clock slew of 41.2 ps. final-eco-10 is
+make-signoff-final-1's top after its fix stage and two patches
+(patches/wacc_final_clock_leaf.tcl and patches/wacc_final_late_port_group.tcl).
+Flat timing of the final block misses hold at FF (-2.7 ps in both modes, ``tile_ready`` into ``u_output_queue.tile_group_end``), so a chip that
+uses the final revision's views should expect that miss at the block's
+``tile_ready`` input until it is repaired.

@@ -1009,6 +1009,16 @@ Hold is at the same corner. A dash is a figure that the stage does not give.
      - -
      - 70.0%
      - tops_make_signoff_5.rst
+   * - final-top-signoff-6
+     - ``wacc`` (final)
+     - final-eco-10: final-eco-9 with patches/wacc_final_late_port_group.tcl; finished, GDS, SIGNOFF PASS (29 passed, with ``--record``)
+     - +12.3 (sign-off)
+     - 0
+     - +5.3 (FF)
+     - 0
+     - 0
+     - 70.0%
+     - tops_make_signoff_5.rst
 
 The layout pictures are ``wacc_place.png`` (the block after detailed
 placement, slices as their abstracts), ``wacc_slice_cts.png`` (the slice

@@ -205,11 +205,7 @@ on top-eco-22 with make-signoff-5's slice)::
 
 Clock slew 37.6 ps, IR drop 1.21% (8.48 mV) at 348.8 mW, utilization 69.9%,
 0 DRC and router violations. runs/signoff.csv's base top rows come from this
-run. Beside it: flat timing PASS (SS func setup +6.6 ps, hold +11.6 ps; FF
-func setup +160.4 ps, hold +2.4 ps; shift setup +363.6 and +649.9 ps), clock
-reach PASS on all 5,468 top clock pins in both modes, scan shift PASS (21
-chains, 0 of 200 bits wrong), idle ratio 6.1%, SLVT 4.3%, floorplan checks
-PASS, cells 41,105 at the top.
+run. The project's checks on the same databases are below.
 
 final-top-signoff-5 (final, ``signoff run --record`` on final-eco-9 beside
 the project's checks). Slack, electrical, crossings and the checks before them
@@ -230,14 +226,111 @@ tile_data[180]); the next latest port registers, tile_data[147] and a group
 of five near 638.7 ps, stood 3.3 ps below the group, and the ten registers'
 setup slack at SS is at least 83 ps. patches/wacc_final_late_port_group.tcl
 swaps it (same outline and pins, checked by the script; nothing is placed or
-routed again): final-eco-10.
+routed again): final-eco-10. Its finished report read setup +10.8 ps and hold
++5.3 ps.
+
+final-top-signoff-6 (final, ``signoff run --record`` on final-eco-10 with
+make-signoff-final-1's slice)::
+
+   SIGNOFF PASS wacc_final: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - TT
+     - FF
+   * - setup, func
+     - +12.3 ps
+     - +114.8 ps
+     - +154.3 ps
+   * - hold, func
+     - +19.9 ps
+     - +12.0 ps
+     - +5.3 ps
+   * - setup, shift
+     - +191.4 ps
+     - +391.2 ps
+     - +472.1 ps
+   * - hold, shift
+     - +19.9 ps
+     - +12.0 ps
+     - +5.3 ps
+   * - port skew, ``clk``
+     - 47.2 ps
+     - 44.7 ps
+     - 43.8 ps
+   * - port registers' mean clock arrival
+     - 546.8 ps
+     - 406.2 ps
+     - 326.5 ps
+
+The latest port register is now ``tile_data[147]`` at 594.0 ps, as the
+trial had it. Clock slew 41.2 ps, IR drop 0.83% (5.78 mV) at 234.5 mW,
+utilization 70.03%, 0 DRC and router violations. runs/signoff.csv's
+``wacc_final`` rows come from this run.
+
+Checks run beside the sign-off runs
+-----------------------------------
+
+The project's checks in ``make signoff`` read netlists and activity written
+from the finished databases. Run on their own (``make signoff-checks``) after
+a patch, they read the netlists written before it, since ``make signoff``
+passes the databases to them with ``-o`` and only its own first step removed
+those files; the first check runs beside top-signoff-22 and
+final-top-signoff-6 did so and are not counted. ``signoff-checks`` now removes
+them itself, and both were run again on the patched databases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Base (top-eco-22)
+     - Final (final-eco-10)
+   * - flat timing, SS
+     - PASS: func setup +6.6 ps, hold +11.6 ps; shift setup +363.6 ps
+     - PASS: func setup +12.5 ps, hold +12.1 ps; shift setup +191.4 ps
+   * - flat timing, FF
+     - PASS: func setup +160.4 ps, hold +2.4 ps; shift setup +649.9 ps
+     - FAIL: hold -2.7 ps in both modes, ``tile_ready`` into
+       ``u_output_queue.tile_group_end``
+   * - clock reach, top
+     - PASS, 5,468 clock pins, both modes
+     - PASS, 5,558 clock pins, both modes
+   * - scan shift
+     - PASS, 21 chains, 0 of 200 bits wrong
+     - PASS
+   * - idle ratio
+     - PASS, 6.1% (6.48 of 107 mW)
+     - PASS, 5.7% (6.48 of 114 mW)
+   * - SLVT share
+     - PASS, 6,513 of 150,995 cells (4.3%)
+     - PASS, 8,255 of 174,372 cells (4.7%)
+   * - floorplan, top
+     - PASS
+     - FAIL: utilization 0.700 of the core, bound 0.70
+   * - cells, top
+     - 41,105 placed (hold 4,212, repair 8,465)
+     - 42,802 placed (hold 3,903, repair 9,342)
+   * - revision comparison
+     - -
+     - PASS, with the base clone's databases beside it
+   * - tile streams, column bias
+     - -
+     - PASS, PASS
+
+The base figures equal those of the first run except the cell count of the
+SLVT check (150,998 there). The hand-off views were built by ``make handoff``
+for both revisions; ``scripts/clock_reach.tcl`` read with each hand-off
+``wacc_shift.sdc`` found all 5,468 (base) and 5,558 (final) top clock pins
+clocked on both edges.
 
 Still open
 ----------
 
-- the final top signed off (final-eco-10 was being finished and signed off
-  when this record was written);
-- flat timing of the final top: FF hold -2.4 ps on final-eco-8;
+- flat timing of the final top: hold -2.7 ps at FF in both modes, ``tile_ready``
+  into ``u_output_queue.tile_group_end`` (final-eco-8: -2.4 ps);
 - the final top's floorplan check: 0.700 of the core against the flow's bound
   of 0.70;
 - the fix stage itself: its slew repair on nets of more than 32 loads reads no

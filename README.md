@@ -29,15 +29,21 @@ outlines were derived from its netlist at 50% partition utilization
 output queue changed once, at 6429b98, so that `tile_ready` meets one select
 per output register (*Winograd output accumulator specification*, RTL freeze).
 
-The base revision is signed off at both levels under the current
-constraints: its slice in make-signoff-5 (SIGNOFF PASS, 29 checks) and its top
-in top-signoff-22 (SIGNOFF PASS, 29 checks), with the project's own checks
-passing beside it. The final revision's slice is signed off
-(make-signoff-final-1, SIGNOFF PASS, 29 checks); its top is not: after one
-patch its last sign-off run failed the port skew by 0.023 ps at SS
-(final-top-signoff-5, stopped after that check), and a run on a second patch
-had not ended when this page was written. The design as a whole is therefore
-not signed off.
+Both revisions pass `signoff` at both levels under the current
+constraints. Base: its slice in make-signoff-5 (SIGNOFF PASS, 29 checks) and
+its top in top-signoff-22 (SIGNOFF PASS, 29 checks). Final: its slice in
+make-signoff-final-1 (SIGNOFF PASS, 29 checks) and its top in
+final-top-signoff-6 (SIGNOFF PASS, 29 checks). The project's own checks pass
+beside the base top; beside the final top two of them fail, flat timing
+(hold at FF) and the floorplan check's utilization bound, so the final
+revision is not closed (see Status).
+
+The final top, final-eco-10, is make-signoff-final-1's top after its fix
+stage and two patches outside the build, patches/wacc_final_clock_leaf.tcl
+(a buffer beside two registers at the far end of one clock leaf, 84.0 ps of
+clock slew at TT before) and patches/wacc_final_late_port_group.tcl (the SLVT
+twin for the clock buffer of ten late port registers, port skew 50.023 ps at
+SS before), both as committed in e404187.
 
 The base top, top-eco-22, is make-signoff-5's top: `make signoff` from a clean
 clone at 8752936, its fix stage at 31779de's scripts (resumed after its first
@@ -52,8 +58,9 @@ reaches the patched database only by running the patch after `make eco-wacc`,
 and the resizer is not deterministic here, so a rebuild need not repeat these
 figures.
 
-CI passed at commits 348ee11 (25 min 31 s, with two `make signoff` runs on
-the machine) and 5577ff0 (26 min 22 s, with two fix stages on the machine).
+CI passed on clean clones at e404187 (19 min 37 s, with two sign-off runs on
+the machine) and 2da8a23 (21 min 21 s, with the project's checks of both
+revisions on the machine); the commit after 2da8a23 changes only documents.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -62,7 +69,8 @@ the machine) and 5577ff0 (26 min 22 s, with two fix stages on the machine).
 | coverage | 90% of lines and branches | base 420 of 422 lines and 173 of 174 branches, final 464 of 466 and 192 of 193 (block); 100% and 100% (slice) | CI at 478a558, slice-signoff-6 |
 | mutants caught | 85% of 30, 70% of 20 in control | 96.7% and 85% in both revisions | CI at 2943ff8 |
 | slice setup and hold, every corner | slack of at least 0 | setup +6.6 ps at SS, hold +12.7 ps at FF; port skew 41.9 ps, clock slew 30.5 ps | make-signoff-5's slice (SIGNOFF PASS, 29 checks) |
-| final revision's slice setup and hold, every corner | slack of at least 0 | setup +12.3 ps at SS, hold +13.9 ps at FF; port skew 43.0 ps, clock slew 31.9 ps, IR drop 0.32%, 47.6 mW (final-signoff-4: +6.7 and +13.8 ps) | final-signoff-5 (SIGNOFF PASS) in make-signoff-final-1 |
+| final revision's slice setup and hold, every corner | slack of at least 0 | setup +12.3 ps at SS, hold +13.9 ps at FF; port skew 43.0 ps, clock slew 31.9 ps, IR drop 0.32%, 47.6 mW | make-signoff-final-1's slice (final-signoff-5 and final-signoff-6: SIGNOFF PASS) |
+| final revision's top | as the base's | func: setup +12.3 ps at SS, hold +5.3 ps at FF; shift: setup +191.4 ps at SS, hold +5.3 ps at FF; port skew 47.2 ps, clock slew 41.2 ps, IR drop 0.83% (5.78 mV) at 234.5 mW, utilization 70.03% | final-top-signoff-6 (final-eco-10, SIGNOFF PASS) |
 | slice port skew | at most 50 ps | 41.9 ps | make-signoff-5's slice |
 | top setup and hold | slack of at least 0 | func: setup +11.9 ps at SS (TT +99.1 ps, FF +141.7 ps), hold +3.9 ps at FF (TT +10.8 ps, SS +18.5 ps); shift: setup +363.6 ps at SS, hold +3.9 ps at FF, every register behind the clock gates timed | top-signoff-22 (top-eco-22, SIGNOFF PASS) |
 | top port skew, clock slew | at most 50 ps, 60 ps | port skew 38.2 ps (at FF; 33.0 ps at SS), clock slew 37.6 ps | top-signoff-22 |
@@ -71,7 +79,7 @@ the machine) and 5577ff0 (26 min 22 s, with two fix stages on the machine).
 | channels between slices | at most 12 um | 12.0 um | top placement, `check-floorplan-wacc` |
 | outline | near 2.5:1 | block die 605.34 x 243.54 um (2.49), slice die 140.40 x 168.48 um | floorplans |
 | placed cells | about 97,000 (102,426 synthesized, DR-7) | slice 33,699 with taps (logic 21,587, clock 337, hold 4,659, repair 3,837, taps 3,279); top 41,105 (logic 16,021, clock 617, hold 4,212, repair 8,465, taps 11,790); block 175,901, of which 102,369 logic cells | `make check-cells` beside top-signoff-22 |
-| SLVT share of cells | at most 28% | 4.3% (6,513 of the block's 150,998 cells) | `make check-slvt` beside top-signoff-22 |
+| SLVT share of cells | at most 28% | 4.3% (6,513 of the block's 150,995 cells) | `make check-slvt` beside top-signoff-22 |
 | static IR drop | 1.5% per level | slice 0.44% at 69.9 mW; top 1.21% (8.48 mV) at 348.8 mW, the four slices' full load included | make-signoff-5's slice, top-signoff-22 |
 | idle standard-cell power | at most 15% of full load | 6.1% (6.48 mW idle, 107 mW at full load, TT, gate-level activity of the workload on the final netlists; the power report gives three significant figures) | `make check-idle-ratio` beside top-signoff-22 |
 | routing | no overflow, no router violation | 0 and 0 at both levels | make-signoff-5's slice, top-eco-22, top-signoff-22 |
@@ -99,24 +107,19 @@ LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC a mode for each level
 (*Winograd output accumulator integration*), its `shift` SDC now written from
 the corrected constraints; the final revision's RTL, its tests, the proof that
 its column stage with bias 0 equals the base's, and the check that its tile
-stream equals the base's; the final revision's slice signed off
-(make-signoff-final-1: SIGNOFF PASS, 29 checks).
+stream equals the base's; the final revision's slice and top pass `signoff`
+(make-signoff-final-1 and final-top-signoff-6: SIGNOFF PASS, 29 checks each).
 
 Open:
 
-- the final revision's top: final-top-signoff-4 (final-eco-8) failed
-  crossings (since listed) and clock slew at TT (84.0 ps on 2 pins);
-  final-eco-9 (patches/wacc_final_clock_leaf.tcl) mended the clock slew, and
-  final-top-signoff-5 then read a port skew of 50.023 ps at SS against 50 on
-  one group of ten late port registers; final-eco-10
-  (patches/wacc_final_late_port_group.tcl, an SLVT swap of their clock buffer)
-  had not been signed off when this page was written. Flat timing of
-  final-eco-8 missed hold by 2.4 ps at FF (`tile_ready` into
-  `u_output_queue.tile_group_end`), and the floorplan check read 0.700 of the
-  core against the flow's bound of 0.70 (sign-off: 70.03%);
-- one `make signoff` that ends, signed off, within 5 hours: make-signoff-5
-  needed a resumed fix stage and a patch outside the build, and its top's fix
-  stage alone took about 3 hours 30 minutes over its five rounds;
+- the final revision's top passes `signoff` (final-top-signoff-6) but two
+  of the project's checks fail on it: flat timing misses hold at FF
+  (-2.7 ps in both modes, `tile_ready` into `u_output_queue.tile_group_end`), and the floorplan check reads 0.700 of the core against the
+  flow's bound of 0.70 (sign-off: 70.03%);
+- one `make signoff` that ends, signed off, within 5 hours: both runs needed
+  patches outside the build (make-signoff-5 also a fix stage resumed by hand),
+  and the tops' fix stages alone took about 3 hours 57 minutes (base, five
+  rounds over two sessions) and 3 hours 26 minutes (final, three attempts);
 - the fix stage's slew repair on nets of more than 32 loads reads no
   extraction and stacks buffers ahead of the same driver round after round
   (three of them on net20175 in make-signoff-5); the patch mends that
