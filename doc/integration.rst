@@ -514,6 +514,11 @@ VIEWS_FINAL=build/final/handoff/final/wacc/wacc.lef``.
 Sign-off status
 ---------------
 
+The design is not signed off: no ``make signoff`` has ended with SIGNOFF PASS
+at every level and the project's checks passing, the handed-over tops carry
+patches run outside the build, and two of the project's checks fail on the
+final top. The table gives the ``signoff`` runs on the handed-over databases.
+
 .. list-table::
    :header-rows: 1
 
@@ -556,6 +561,7 @@ hold slack of +5.3 ps at FF in both modes (``shift`` setup +191.4 ps at SS),
 with a port skew of 47.2 ps and a clock slew of 41.2 ps. final-eco-10 is
 make-signoff-final-1's top after its fix stage and two patches
 (patches/wacc_final_clock_leaf.tcl and patches/wacc_final_late_port_group.tcl).
-Flat timing of the final block misses hold at FF (-2.7 ps in both modes, ``tile_ready`` into ``u_output_queue.tile_group_end``), so a chip that
+Flat timing of the final block misses hold at FF (-2.7 ps in both modes,
+``tile_ready`` into ``u_output_queue.tile_group_end``), so a chip that
 uses the final revision's views should expect that miss at the block's
 ``tile_ready`` input until it is repaired.

@@ -1019,6 +1019,26 @@ Hold is at the same corner. A dash is a figure that the stage does not give.
      - 0
      - 70.0%
      - tops_make_signoff_5.rst
+   * - top-signoff-23
+     - ``wacc``
+     - top-eco-22 again, with signoff/pending as committed after f6773ef (two project rows, no ``wacc:`` row); SIGNOFF PASS (30 passed, record included)
+     - +11.9 (sign-off)
+     - 0
+     - +3.9 (FF)
+     - 0
+     - 0
+     - 69.9%
+     - tops_make_signoff_5.rst
+   * - final-top-signoff-7
+     - ``wacc`` (final)
+     - final-eco-10 again, with signoff/pending as committed after f6773ef (no ``wacc_final:`` row); SIGNOFF PASS (30 passed, record included)
+     - +12.3 (sign-off)
+     - 0
+     - +5.3 (FF)
+     - 0
+     - 0
+     - 70.0%
+     - tops_make_signoff_5.rst
 
 The layout pictures are ``wacc_place.png`` (the block after detailed
 placement, slices as their abstracts), ``wacc_slice_cts.png`` (the slice

@@ -157,7 +157,16 @@ Fixes
   (273.46, 213.03) um beside them, and reroutes the two nets: 0 router
   violations. This is final-eco-9; its finished report read setup +10.8 ps and
   hold +5.3 ps.
-- signoff/pending loses every row that no longer matches a miss.
+- signoff/pending in both clones loses every row that no longer matches a
+  miss, and these runs read that list. The committed list lost the base top's
+  rows in 96990ae but kept the final top's three rows of route-timing-final-1
+  until the commit after f6773ef, which also added a row for each project
+  check that fails on final-eco-10 (``flat_timing_final`` and
+  ``floorplan_wacc_final``). With that list, ``signoff run`` on top-eco-22
+  (top-signoff-23) and on final-eco-10 (final-top-signoff-7) ended SIGNOFF
+  PASS, 30 passed each (record included), with the figures of top-signoff-22
+  and final-top-signoff-6: setup +11.9 and +12.3 ps at SS, hold +3.9 and
+  +5.3 ps at FF, 348.8 and 234.5 mW.
 
 Both patches lie outside the build and CI and read the fixed database that
 the fix stage left (build/LEVEL/5_3_eco.odb, kept as 5_3_eco_unpatched.odb);

@@ -35,8 +35,10 @@ its top in top-signoff-22 (SIGNOFF PASS, 29 checks). Final: its slice in
 make-signoff-final-1 (SIGNOFF PASS, 29 checks) and its top in
 final-top-signoff-6 (SIGNOFF PASS, 29 checks). The project's own checks pass
 beside the base top; beside the final top two of them fail, flat timing
-(hold at FF) and the floorplan check's utilization bound, so the final
-revision is not closed (see Status).
+(hold at FF) and the floorplan check's utilization bound, and each stands in
+signoff/pending with its figure (see Status). With signoff/pending as
+committed, `signoff run` on the same two tops gives SIGNOFF PASS, 30 checks
+with record (top-signoff-23 and final-top-signoff-7).
 
 The final top, final-eco-10, is make-signoff-final-1's top after its fix
 stage and two patches outside the build, patches/wacc_final_clock_leaf.tcl
@@ -89,33 +91,41 @@ revisions on the machine); the commit after 2da8a23 changes only documents.
 
 ## Status
 
-Closed: the specification, the reference model and the RTL of both levels;
-the self-checking testbench (ten runs, all passing in both revisions, 48 and
-36 products a cycle) with coverage and mutants over their bars for both
-revisions in CI; constraints by mode for both levels, under which the clock
-reaches every register and macro in both modes (`make check-clock-reach`, in
-CI on the synthesized netlists and in `make signoff` on the finished ones);
-both outlines derived from the base netlist, which the locked outline goals
+The design is not signed off: no `make signoff` has ended with SIGNOFF PASS
+at every level and the project's checks passing, the handed-over tops carry
+patches run outside the build, and two of the project's checks fail on the
+final top.
+
+Closed: the specification, the reference model and the RTL of both levels; the
+self-checking testbench (ten runs, all passing in both revisions, 48 and 36
+products a cycle) with coverage and mutants over their bars for both revisions
+in CI; constraints by mode for both levels, under which the clock reaches
+every register and macro in both modes (`make check-clock-reach`, in CI on the
+synthesized netlists and in `make signoff` on the finished ones); both
+outlines derived from the base netlist, which the locked outline goals
 confirm; the flow through routing, an incremental fix stage on the routed
-database, fill and GDS at both levels; the base revision signed off at both
-levels (make-signoff-5's slice and top-signoff-22, SIGNOFF PASS, 29 checks
-each) with flat timing, scan shift through all 21 chains, clock reach, idle
-power, SLVT share, cell counts and the floorplan check passing on the same
-databases; `signoff run --early` clean on both levels; the project's own
-checks, each shown failing on a bad input; `make handoff`, which builds GDS,
-LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC a mode for each level
-(*Winograd output accumulator integration*), its `shift` SDC now written from
-the corrected constraints; the final revision's RTL, its tests, the proof that
-its column stage with bias 0 equals the base's, and the check that its tile
-stream equals the base's; the final revision's slice and top pass `signoff`
-(make-signoff-final-1 and final-top-signoff-6: SIGNOFF PASS, 29 checks each).
+database, fill and GDS at both levels; `signoff` on the base revision's
+handed-over databases (make-signoff-5's slice and top-signoff-22 on the
+patched top-eco-22, SIGNOFF PASS, 29 checks each) with flat timing, scan shift
+through all 21 chains, clock reach, idle power, SLVT share, cell counts and
+the floorplan check passing on the same databases; `signoff run --early` clean
+on both levels; the project's own checks, each shown failing on a bad input;
+`make handoff`, which builds GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF
+and SDC a mode for each level (*Winograd output accumulator integration*), its
+`shift` SDC now written from the corrected constraints; the final revision's
+RTL, its tests, the proof that its column stage with bias 0 equals the base's,
+and the check that its tile stream equals the base's; the final revision's
+slice and top pass `signoff` (make-signoff-final-1 and final-top-signoff-6:
+SIGNOFF PASS, 29 checks each).
 
 Open:
 
 - the final revision's top passes `signoff` (final-top-signoff-6) but two
-  of the project's checks fail on it: flat timing misses hold at FF
-  (-2.7 ps in both modes, `tile_ready` into `u_output_queue.tile_group_end`), and the floorplan check reads 0.700 of the core against the
-  flow's bound of 0.70 (sign-off: 70.03%);
+  of the project's checks fail on it, each a row of signoff/pending: flat
+  timing misses hold at FF (-2.7 ps in both modes, `tile_ready` into
+  `u_output_queue.tile_group_end`; `flat_timing_final`), and the floorplan
+  check reads 0.700 of the core against the flow's bound of 0.70 (sign-off:
+  70.03%; `floorplan_wacc_final`);
 - one `make signoff` that ends, signed off, within 5 hours: both runs needed
   patches outside the build (make-signoff-5 also a fix stage resumed by hand),
   and the tops' fix stages alone took about 3 hours 57 minutes (base, five
