@@ -60,9 +60,8 @@ reaches the patched database only by running the patch after `make eco-wacc`,
 and the resizer is not deterministic here, so a rebuild need not repeat these
 figures.
 
-CI passed on clean clones at e404187 (19 min 37 s, with two sign-off runs on
-the machine) and 2da8a23 (21 min 21 s, with the project's checks of both
-revisions on the machine); the commit after 2da8a23 changes only documents.
+CI passed on a clean clone at b92284f (17 min 40 s, the machine otherwise
+idle); the commit after it changes only this README.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -145,9 +144,9 @@ both revisions through `signoff`, both levels through detailed placement (the
 top on the slice's early views), `signoff run --early` on both levels, and the
 project's own checks with their bad inputs, among them clock reach on the
 synthesized netlists of both levels in both modes (`make check-clock-reach`,
-which `make signoff` runs on the finished netlists). It took 14 to 23 minutes on 15
-cores, the last time 21 min 37 s at commit 6f41cb1 while layout runs shared
-the machine.
+which `make signoff` runs on the finished netlists). It took 14 to 23 minutes
+on 15 cores, the last time 17 min 40 s at b92284f with the machine otherwise
+idle.
 
 | target | what it builds |
 |---|---|
